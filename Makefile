@@ -31,7 +31,7 @@ ORFS_OUT = asap7/sennar_drp/base
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON = flow/settings.tcl flow/scripts/common.tcl $(FLOW_DIR)/flow_vars.tcl
 
-.PHONY: synth floorplan scan pdn ir place cts route check ci-flow FORCE
+.PHONY: synth floorplan scan pdn ir place stitch cts route eco check ci-flow FORCE
 
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
@@ -83,11 +83,16 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_pdn.odb FORCE
 	@$(STAGE) $@ $< $(COMMON) flow/scripts/place.tcl constraints/flow.sdc -- \
 		flow/run_tool.sh $(FLOW_DIR)/place.log $(OPENROAD) flow/scripts/place.tcl
 
-# Clock tree and routing
+# Scan chains, clock tree and routing
+stitch: $(FLOW_DIR)/5_stitch.odb
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
+$(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/5_place.odb FORCE
+	@$(STAGE) $@ $< $(COMMON) flow/scripts/scan_chains.tcl flow/scripts/scan_stitch.tcl constraints/flow.sdc -- \
+		flow/run_tool.sh $(FLOW_DIR)/stitch.log $(OPENROAD) flow/scripts/scan_stitch.tcl
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_stitch.odb FORCE
 	@$(STAGE) $@ $< $(COMMON) flow/scripts/cts.tcl constraints/flow.sdc -- \
 		flow/run_tool.sh $(FLOW_DIR)/cts.log $(OPENROAD) flow/scripts/cts.tcl
 
@@ -95,12 +100,53 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 	@$(STAGE) $@ $< $(COMMON) flow/scripts/route.tcl constraints/flow.sdc -- \
 		flow/run_tool.sh $(FLOW_DIR)/route.log $(OPENROAD) flow/scripts/route.tcl
 
-# Floorplan and scan targets on the placed database
-check: $(FLOW_DIR)/5_place.odb
-	DATABASE=$(FLOW_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Timing ECO on the routed database
+eco: $(FLOW_DIR)/8_eco.odb
 
-# Synthesis through global placement, with the checks
-ci-flow: synth floorplan scan pdn ir place check
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
+	@$(STAGE) $@ $< $(COMMON) flow/scripts/eco.tcl constraints/flow.sdc -- \
+		flow/run_tool.sh $(FLOW_DIR)/eco.log $(OPENROAD) flow/scripts/eco.tcl
+
+# Fill, stream and hand-off views
+# The stream needs klayout's Python module, which the platform's interpreter carries.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS = $(FLOW_DIR)/views
+VIEW_STAGE = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(COMMON) flow/scripts/views.tcl constraints/func.sdc
+
+.PHONY: final gds views
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+views: $(VIEWS)/sennar_drp.spef $(VIEWS)/sennar_drp_slow.lib $(VIEWS)/sennar_drp_fast.lib
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco.odb FORCE
+	@$(STAGE) $@ $< $(COMMON) flow/scripts/final.tcl -- \
+		flow/run_tool.sh $(FLOW_DIR)/final.log $(OPENROAD) flow/scripts/final.tcl
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
+	@$(STAGE) $@ $(FLOW_DIR)/final.def $(FLOW_DIR)/flow_vars.tcl flow/scripts/gds.py -- \
+		flow/run_tool.sh $(FLOW_DIR)/gds.log $(KLAYOUT_PYTHON) flow/scripts/gds.py \
+		--def $(FLOW_DIR)/final.def --flow-vars $(FLOW_DIR)/flow_vars.tcl --top sennar_drp --out $@
+
+# Abstract, netlist, parasitics and constraints in one session, then one Liberty model a corner
+$(VIEWS)/sennar_drp.spef: $(FLOW_DIR)/final.odb FORCE
+	@$(STAGE) $@ $(VIEW_STAGE) -- \
+		env VIEW=abstract flow/run_tool.sh $(FLOW_DIR)/views_abstract.log $(OPENROAD) flow/scripts/views.tcl
+
+$(VIEWS)/sennar_drp_slow.lib: $(VIEWS)/sennar_drp.spef FORCE
+	@$(STAGE) $@ $< $(VIEW_STAGE) -- \
+		env VIEW=slow flow/run_tool.sh $(FLOW_DIR)/views_slow.log $(OPENROAD) flow/scripts/views.tcl
+
+# The fast session compares its arcs with the slow model's
+$(VIEWS)/sennar_drp_fast.lib: $(VIEWS)/sennar_drp.spef $(VIEWS)/sennar_drp_slow.lib FORCE
+	@$(STAGE) $@ $< $(VIEWS)/sennar_drp_slow.lib $(VIEW_STAGE) -- \
+		env VIEW=fast flow/run_tool.sh $(FLOW_DIR)/views_fast.log $(OPENROAD) flow/scripts/views.tcl
+
+# Floorplan and scan targets on the stitched database
+check: $(FLOW_DIR)/5_stitch.odb
+	DATABASE=$(FLOW_DIR)/5_stitch.odb CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
+
+# Synthesis through placement and scan stitching, with the checks
+ci-flow: synth floorplan scan pdn ir place stitch check
 
 # Function checks of sign-off, on the sources alone
 SIGNOFF_CONFIG = signoff/sennar_drp.toml
@@ -133,3 +179,37 @@ check-cells: place
 ci: model-check
 	$(MAKE) --no-print-directory -j 2 function ci-flow
 	$(MAKE) --no-print-directory reset-x check-cells early
+
+# Whole flow to GDS and the hand-off views
+.PHONY: flow signoff scan-shift own-checks reset-x-final check-final check-cells-final power-sources-check
+
+flow: ci-flow stitch cts route eco final gds views
+
+# Sign-off: the command, then the project's own scripts on the final design
+# The scripts run even when the command fails, so that one run lists every miss.
+signoff: flow
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: reset-x-final check-final check-cells-final power-sources-check scan-shift power-ratio
+
+# Scan shift simulation through every chain of the final netlist
+scan-shift: final
+	scripts/scan_shift/run.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt build/scan_shift
+
+# Four-state reset simulation of the final netlist
+reset-x-final: final
+	scripts/reset_x/run.sh $(FLOW_DIR)/final.v
+
+# Floorplan and scan targets, Vt mix and gated flops on the final database
+check-final: final
+	DATABASE=$(FLOW_DIR)/final.odb CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
+
+check-cells-final: final
+	DATABASE=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_cells.tcl
+
+# The committed bump sources must be the ones that the floorplan gives
+power-sources-check: ir
+	diff $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml

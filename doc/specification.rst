@@ -465,5 +465,20 @@ lanes (east of centre) and the partial-sum logic and packer (east). The farthest
 At the slow corner a register-to-register path has 938 ps less 28 ps uncertainty, 5% derate,
 clock-to-output and setup, or about 780 ps of logic and wire. The SRAM read takes 218 ps, 240 ps
 derated. The SRAM clock pins hang on the register tree, because their inputs need about 50 ps of
-hold. The block is one flat level with no hardened partition inside it, so there is no flat
+hold.
+
+The clock tree starts at a root point at the centre of the register clock pins, in the cell band
+below the bank row. The five coarse gates and their enable registers are placed together there,
+so a coarse gate's enable path is a few microns long and the gated branches share the trunk from
+the west clock pin. Below each coarse gate the tree reaches the fine gates and the registers of its
+unit. Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the branch of
+its unit's registers. Clock wires are estimated on M5 and routed on M4 to M7.
+
+Scan chains are stitched after placement into 16 chains of equal length (within one flop). The
+flops are sorted by height into 16 bands of equal count. Each chain runs east through the lower
+half of its band and back west through the upper half, so both of its ends lie at the west edge,
+where `scan_in` and `scan_out` are placed. There
+is one clock edge and every gated branch runs in shift, so no lockup latch is needed. The design
+has no synchronizer, because no input is asynchronous, so the rule that no chain ends on a
+synchronizer holds without a special case. The block is one flat level with no hardened partition inside it, so there is no flat
 timing across a hierarchy to check beyond the block's own sign-off timing.

@@ -6,11 +6,12 @@ set block [ord::get_db_block]
 set misses 0
 
 # Count instances by threshold flavour
+# Fill, decap and tap cells hold no logic and are left out.
 set flavours [dict create R 0 L 0 SL 0]
 set instances 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
   incr instances
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour

@@ -1,7 +1,7 @@
 # Floorplan and scan check
 #
-# usage: DATABASE=FILE openroad -exit scripts/check_floorplan.tcl
-# FILE is an .odb, or a .def read with the LEFs of the flow in FLOW_DIR.
+# usage: DATABASE=FILE [CHAINS=1] openroad -exit scripts/check_floorplan.tcl
+# FILE is an .odb, or a .def read with the LEFs of the flow in FLOW_DIR. CHAINS=1 requires stitched chains.
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source $project_root/flow/settings.tcl
@@ -334,7 +334,11 @@ check "every scan enable on scan_en" [expr {$loose == 0}] "$loose elsewhere"
 check "every clock gate test input on scan_en" [expr {$loose_gates == 0}] "$gates gates, $loose_gates elsewhere"
 
 # Chains
-# Chain count and lengths are held once the stitch stage has wired the scan inputs.
+# A stitched database must hold 16 chains of lengths within one, from scan_in[i] to scan_out[i], with every
+# scan flop on exactly one. CHAINS=1 makes a database without chains fail, and the checks are skipped only
+# where no scan input is wired yet.
+source $project_root/flow/scripts/scan_chains.tcl
+set chains_wanted [expr {[info exists ::env(CHAINS)] && $::env(CHAINS) eq "1"}]
 set wired 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" &&
@@ -342,10 +346,45 @@ foreach bterm [$block getBTerms] {
     incr wired
   }
 }
-if {$wired} {
-  puts "note scan chains: $wired scan inputs wired; chain lengths are not checked here"
+if {!$wired && !$chains_wanted} {
+  puts "note scan chains: not stitched yet, no scan input drives a flop; chain checks skipped (CHAINS=1 requires them)"
 } else {
-  puts "note scan chains: not stitched yet, no scan input drives a flop"
+  set lengths {}
+  set broken {}
+  set misplaced {}
+  set on_chain {}
+  set repeated 0
+  for {set chain 0} {$chain < 16} {incr chain} {
+    if {[catch {trace_scan_chain $block "scan_out\[$chain\]"} trace]} {
+      lappend broken $trace
+      continue
+    }
+    if {[dict get $trace in_port] ne "scan_in\[$chain\]"} {
+      lappend misplaced "scan_out\[$chain\] from [dict get $trace in_port]"
+    }
+    lappend lengths [llength [dict get $trace flops]]
+    foreach name [dict get $trace flops] {
+      if {[dict exists $on_chain $name]} {
+        incr repeated
+      }
+      dict incr on_chain $name
+    }
+  }
+  check "16 chains traced from their scan outputs" [expr {![llength $broken]}] [join [lrange $broken 0 2] "; "]
+  check "each chain from scan_in\[i\] to scan_out\[i\]" [expr {![llength $broken] && ![llength $misplaced]}] \
+    [join [lrange $misplaced 0 2] ", "]
+  if {[llength $lengths]} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+  } else {
+    set shortest 0
+    set longest 0
+  }
+  check "chain lengths within one" [expr {[llength $lengths] == 16 && $longest - $shortest <= 1}] \
+    "$shortest to $longest flops"
+  check "every scan flop on exactly one chain" \
+    [expr {![llength $broken] && $repeated == 0 && [dict size $on_chain] == $scan_flops}] \
+    "[dict size $on_chain] of $scan_flops on chains, $repeated repeated"
 }
 
 # Verdict

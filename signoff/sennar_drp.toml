@@ -1,4 +1,4 @@
-include = "signoff/sennar_drp.limits.toml"
+include = ["signoff/sennar_drp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -45,3 +45,15 @@ reason = "flops are swapped for scan flops and stitched into 16 chains after pla
 what = "constant_output"
 names = ["m_axi_arlen*", "m_axi_arsize*", "m_axi_arburst*"]
 reason = "every burst is INCR, 8 beats of 16 bytes"
+
+# Burst alignment
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]"]
+reason = "every burst fetches one 128-byte tile row from a 128-byte aligned address"
+
+# Error responses
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "bit 1 alone marks SLVERR and DECERR; EXOKAY never comes back because the engine issues no exclusive access"

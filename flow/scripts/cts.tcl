@@ -1,7 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage $flow_dir/5_place.odb
+load_stage $flow_dir/5_stitch.odb
 set_parasitics
 read_constraints $project_root/constraints/flow.sdc
 set block [ord::get_db_block]
@@ -10,6 +10,73 @@ set units [$block getDbUnitsPerMicron]
 # Estimate clock wires on M5
 # The platform's clock estimate is about 51 ohm/um, against 19 on M5, where the tree is routed.
 set_wire_rc -clock -layer M5
+
+# Find the root point at the centre of the register clock pins
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr count
+}
+set root_x [expr {round($sum_x / $count)}]
+set root_y [expr {round($sum_y / $count)}]
+
+# Keep the root point in the cell band below the macro row
+set band_top [[$block getCoreArea] yMax]
+foreach inst [macro_insts] {
+  set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+}
+set root_y [expr {min($root_y, $band_top - round((2 * $macro_halo + 4.0) * $units))}]
+puts [format "clock tree: root point (%.1f, %.1f) um over %d registers" [expr {$root_x / double($units)}] \
+  [expr {$root_y / double($units)}] $count]
+
+# Driver of a net and the cells between it and the first register
+proc enable_source {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend chain $driver
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(INV|BUF|HB)} $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Move the coarse gates and their enable flops to the root point
+# The tree then starts at the coarse gates, so the gated branches need no trunk of their own, and each enable
+# flop sits beside its gate because the gate's enable is sampled early in the cycle.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_clkctrl.* [$inst getName]]} continue
+  set cells [linsert [enable_source [[$inst findITerm ENA] getNet]] 0 $inst]
+  if {![string match SDF* [[[lindex $cells end] getMaster] getName]]} {
+    error "coarse gate [$inst getName] has no enable flop behind [[lindex $cells end] getName]"
+  }
+  set x $root_x
+  set y [expr {$root_y + $index * $row_height}]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+  }
+  puts "clock tree: [$inst getName] and [expr {[llength $cells] - 1}] enable cells at the root point"
+  incr index
+}
+detailed_placement
 
 # Take the SRAM clock pins off their nets
 # The tree builder would put the macros on a tree of their own, clocked well before the registers, and the

@@ -1,0 +1,76 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage $flow_dir/7_route.odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $project_root/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Report slack on the extracted wires
+proc report_slack {step} {
+  puts [format "eco: %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $step \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+report_slack routed
+
+# Note each cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair setup, then hold, on the extracted wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -max_passes 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+
+# Unroute every net on a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets unrouted"
+
+# Route the touched nets again
+global_route -end_incremental
+global_connect
+set drc_report $flow_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# Count what the router left
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+
+# Report timing on the extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set report $flow_dir/eco_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_slack "repaired, $violations DRC violations"
+save_stage 8_eco

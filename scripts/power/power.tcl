@@ -1,0 +1,55 @@
+# Power of one run at the typical corner
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set out $::env(POWER_OUT)
+
+# Read the TT Liberty of every threshold flavour and of the macros
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach flavour {RVT LVT SLVT} {
+    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]
+    if {[llength $files] != 1} {
+      error "expected one TT library for $group $flavour, found [llength $files]"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro $::env(POWER_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Load the netlist and the functional constraints
+read_verilog $::env(POWER_NETLIST)
+link_design sennar_drp
+read_sdc $::env(POWER_SDC)
+
+# Annotate the extracted parasitics
+puts "section parasitics"
+if {$::env(POWER_SPEF) eq "-"} {
+  puts "parasitics none"
+} else {
+  read_spef $::env(POWER_SPEF)
+  set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
+  set drivers [expr {$drivers + [llength [all_inputs]]}]
+  puts "drivers $drivers"
+  report_parasitic_annotation
+}
+puts "end parasitics"
+
+# Annotate the activity of the window
+puts "section activity"
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+report_activity_annotation
+puts "end activity"
+
+# Report the whole block and the macros
+set macros {}
+foreach macro $::env(POWER_MACROS) {
+  set macros [concat $macros [get_cells -quiet -filter "ref_name == $macro" *]]
+}
+puts "section macros"
+puts "macro_instances [llength $macros]"
+puts "end macros"
+report_power -format json -digits 6 > $out/power.json
+report_power -instances $macros -format json -digits 6 > $out/macros.json
+report_power -digits 4
+puts "power report done"
