@@ -181,7 +181,7 @@ ci: model-check
 	$(MAKE) --no-print-directory reset-x check-cells early
 
 # Whole flow to GDS and the hand-off views
-.PHONY: flow signoff scan-shift own-checks reset-x-final check-final check-cells-final power-sources-check
+.PHONY: flow signoff scan-shift power-ratio own-checks reset-x-final check-final check-cells-final power-sources-check
 
 flow: ci-flow stitch cts route eco final gds views
 
@@ -194,6 +194,10 @@ signoff: flow
 	exit $$status
 
 own-checks: reset-x-final check-final check-cells-final power-sources-check scan-shift power-ratio
+
+# Standard-cell power at idle and quarter load against full load
+power-ratio: final $(VIEWS)/sennar_drp.spef
+	scripts/power/run.sh $(FLOW_DIR)/final.v $(VIEWS)/sennar_drp.spef build/power
 
 # Scan shift simulation through every chain of the final netlist
 scan-shift: final

@@ -11,30 +11,6 @@ set units [$block getDbUnitsPerMicron]
 # The platform's clock estimate is about 51 ohm/um, against 19 on M5, where the tree is routed.
 set_wire_rc -clock -layer M5
 
-# Find the root point at the centre of the register clock pins
-set sum_x 0.0
-set sum_y 0.0
-set count 0
-foreach pin [sta::all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr count
-}
-set root_x [expr {round($sum_x / $count)}]
-set root_y [expr {round($sum_y / $count)}]
-
-# Keep the root point in the cell band below the macro row
-set band_top [[$block getCoreArea] yMax]
-foreach inst [macro_insts] {
-  set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
-}
-set root_y [expr {min($root_y, $band_top - round((2 * $macro_halo + 4.0) * $units))}]
-puts [format "clock tree: root point (%.1f, %.1f) um over %d registers" [expr {$root_x / double($units)}] \
-  [expr {$root_y / double($units)}] $count]
-
 # Driver of a net and the cells between it and the first register
 proc enable_source {net} {
   set chain {}
@@ -54,27 +30,39 @@ proc enable_source {net} {
   return $chain
 }
 
-# Move the coarse gates and their enable flops to the root point
-# The tree then starts at the coarse gates, so the gated branches need no trunk of their own, and each enable
-# flop sits beside its gate because the gate's enable is sampled early in the cycle.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set index 0
+# Move each coarse gate and its enable flop to the centre of the gate's sinks
+# The tree builder moves every clock gate to the centre of its sinks anyway. The enable flop goes there first,
+# so that it sits beside its gate and gets its clock leaf there, because the enable is sampled early in the
+# cycle. With all coarse gates held together at the centre of the register pins instead, the insertion grew by
+# 80 ps and hold repair stopped at -27 ps.
+set coarse_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_clkctrl.* [$inst getName]]} continue
   set cells [linsert [enable_source [[$inst findITerm ENA] getNet]] 0 $inst]
   if {![string match SDF* [[[lindex $cells end] getMaster] getName]]} {
     error "coarse gate [$inst getName] has no enable flop behind [[lindex $cells end] getName]"
   }
-  set x $root_x
-  set y [expr {$root_y + $index * $row_height}]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  set centre_x [expr {round($sum_x / $sinks)}]
+  set y [expr {round($sum_y / $sinks)}]
+  set x $centre_x
   foreach cell $cells {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     set x [expr {$x + [[$cell getMaster] getWidth]}]
   }
-  puts "clock tree: [$inst getName] and [expr {[llength $cells] - 1}] enable cells at the root point"
-  incr index
+  puts [format "clock tree: %s and %d enable cells at (%.1f, %.1f) um, the centre of %d sinks" [$inst getName] \
+    [expr {[llength $cells] - 1}] [expr {$centre_x / double($units)}] [expr {$y / double($units)}] $sinks]
+  lappend coarse_gates $inst
 }
 detailed_placement
 
@@ -106,8 +94,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# Report where the builder left the coarse gates
+foreach inst $coarse_gates {
+  lassign [$inst getLocation] x y
+  puts [format "clock tree: %s built at (%.1f, %.1f) um" [$inst getName] [expr {$x / double($units)}] \
+    [expr {$y / double($units)}]]
+}
+
 # Leaf nets of the tree below a net
-proc tree_leaves {net buffers registers} {
+proc tree_leaves {net registers} {
   set leaves {}
   set drives_register 0
   foreach iterm [$net getITerms] {
@@ -115,10 +110,10 @@ proc tree_leaves {net buffers registers} {
     set inst [$iterm getInst]
     if {[dict exists $registers [[$inst getMaster] getName]]} {
       set drives_register 1
-    } elseif {[[$inst getMaster] getName] in $buffers} {
+    } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[tree_leaves [$output getNet] $buffers $registers]
+          lappend leaves {*}[tree_leaves [$output getNet] $registers]
         }
       }
     }
@@ -142,7 +137,7 @@ foreach {iterm net_name} $macro_clocks {
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set key [list [$inst getName] $net_name]
   if {![dict exists $macro_nets $key]} {
-    set leaves [tree_leaves [$block findNet $net_name] $clock_buffers $register_cells]
+    set leaves [tree_leaves [$block findNet $net_name] $register_cells]
     if {![llength $leaves]} {
       error "no register leaf below $net_name for [$inst getName]"
     }

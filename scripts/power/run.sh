@@ -9,7 +9,6 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -m "${3:-$root/build/power}")
 here=$root/scripts/power
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-flow_home=$FLOW_HOME
 python=${PYTHON:-python3}
 mkdir -p "$work"
 
@@ -27,7 +26,7 @@ done
 
 # Read the bench, the macros and the constraints from the design record
 design() {
-    "$python" -c "import json, sys; d = json.load(open('$root/design.json')); print($1)"
+    "$python" -c "import json; d = json.load(open('$root/design.json')); print($1)"
 }
 bench_top=$(design 'd["bench"]["top"]')
 bench_files=$(design '" ".join(d["bench"]["files"])')
@@ -39,7 +38,7 @@ plusargs() {
 
 # Make Verilator models of the netlist's cells from the kit's own
 echo "power: cell models for $netlist"
-"$python" "$here/cell_models.py" "$netlist" "$flow_home/platforms/asap7/verilog/stdcell" "$work/cells.v"
+"$python" "$here/cell_models.py" "$netlist" "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v"
 
 # Build the gate-level simulation unless its sources are unchanged
 sources=("$here/power_window.sv" "$netlist")

@@ -112,6 +112,8 @@ def main():
              "corner TT, Liberty of RVT, LVT and SLVT with the macros' own",
              ""]
     failures = []
+    if args.spef == "-":
+        failures.append("no parasitics given, so the figures are for development only")
     cells = {}
 
     # Check and report each run
