@@ -65,3 +65,38 @@ Test
 The scan chains are stitched after placement into 16 chains on `scan_in` and `scan_out`. Scan
 shift is `scan_en` = 1 and `test_mode` = 1. The memory BIST runs with `mbist_mode` = 1 after a
 rising `mbist_start` and reports on `mbist_done` and `mbist_fail`.
+
+Hand-off views
+--------------
+
+`make gds views` builds the views from the routed database. They are written to `build/flow` and
+are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - `final.gds`, `final.def`, `final.odb`
+   * - abstract
+     - `views/sennar_drp.lef`
+   * - netlist
+     - `views/sennar_drp.v` (no fill, decap or tap cells)
+   * - parasitics
+     - `views/sennar_drp.spef`
+   * - constraints
+     - `views/sennar_drp.sdc`, written from `constraints/func.sdc` on the routed database
+   * - timing models
+     - `views/sennar_drp_slow.lib`, `views/sennar_drp_fast.lib`
+
+Each timing model is written in a session of its own with only that corner's Liberty loaded,
+because with both corners loaded the fast model would take the slow clock-to-output delays and
+hide hold misses at the top. The models are written without a driving cell on `clk`, so that the
+port's driver is not counted into every clock arc.
+
+The abstract blocks every layer from M1 to M9 over the whole block, as the stock abstract does.
+Route nothing over the block, and join its supplies on the M9 straps at its bump pads.
+
+The clock insertion delay inside the block is about 0.5 to 0.66 ns at the slow corner. The timing
+models include it, and the port budgets above count from the mean arrival at the registers.

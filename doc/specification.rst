@@ -380,7 +380,7 @@ Clock gating
 ------------
 
 Each unit but the front end, the clock controller and the MBIST controller sits behind one coarse
-gate near the clock root: sequencer and fill (`seqfill`), coordinate generator (`coordgen`), tile
+gate, the first gate below the root tree: sequencer and fill (`seqfill`), coordinate generator (`coordgen`), tile
 buffer with its macros (`tilebuf`), lanes (`lanes`), and partial-sum buffer with the packer
 (`psum`). The partial-sum and offset macros are on their unit's gated clock, and the region queue
 macro on the ungated clock. Each gate's enable is a register placed beside the gate, computed one
@@ -467,12 +467,12 @@ clock-to-output and setup, or about 780 ps of logic and wire. The SRAM read take
 derated. The SRAM clock pins hang on the register tree, because their inputs need about 50 ps of
 hold.
 
-The clock tree starts at a root point at the centre of the register clock pins, in the cell band
-below the bank row. The five coarse gates and their enable registers are placed together there,
-so a coarse gate's enable path is a few microns long and the gated branches share the trunk from
-the west clock pin. Below each coarse gate the tree reaches the fine gates and the registers of its
-unit. Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the branch of
-its unit's registers. Clock wires are estimated on M5 and routed on M4 to M7.
+Each coarse gate sits at the centre of its own sinks with its enable register beside it, so the
+enable path is a few microns long. The tree builder places the gates there in any case, and a
+tree that held all five gates at the centre of the block was 80 ps longer and missed hold
+(runs/r08_clock_tree_root.rst). Below each coarse gate the tree reaches the fine gates and the
+registers of its unit. Each SRAM clock pin is driven by a buffer of its own beside the pin, fed
+from the branch of its unit's registers. Clock wires are estimated on M5 and routed on M4 to M7.
 
 Scan chains are stitched after placement into 16 chains of equal length (within one flop). The
 flops are sorted by height into 16 bands of equal count. Each chain runs east through the lower

@@ -9,8 +9,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extract the routed wires
+# Extraction alone leaves the timer on its estimates, so the parasitics go through a SPEF file. The rules have
+# one corner, which both timing corners read.
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::flow_dir/eco.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_wires
 
 # Report slack on the extracted wires
 proc report_slack {step} {
@@ -67,7 +77,7 @@ if {[file exists $drc_report]} {
 }
 
 # Report timing on the extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_wires
 set report $flow_dir/eco_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
