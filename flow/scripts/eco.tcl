@@ -30,10 +30,20 @@ proc report_slack {step} {
 }
 report_slack routed
 
-# Note each cell's master and place before the repair
+# Note each cell's master, place and nets before the repair
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair setup, then hold, on the extracted wires
@@ -43,16 +53,32 @@ repair_timing -setup -setup_margin 5 -max_passes 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 
-# Unroute every net on a new, resized or moved cell
+# Unroute every net on a new, resized, moved or reconnected cell
+# A net that lost a load to a new buffer keeps its other cells unchanged, so the nets of the old state count too.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [cell_state $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  set names [lindex $now 3]
+  if {[dict exists $before $name]} {
+    lappend names {*}[lindex [dict get $before $name] 3]
+  }
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
+    }
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net_name [lindex [dict get $before $name] 3] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
+    }
   }
 }
 dict for {name net} $touched {
