@@ -243,6 +243,60 @@ def compare(title, expected, found, errors):
             errors.append(f"{title} on {layer}: the DEF holds {expected[layer]}, the GDS {found[layer]}")
 
 
+# Split the paths at points that carry their own extension
+# The stream reader joins a short segment that ends with an explicit extension onto the segment before it and
+# keeps only the last extension, so the end of the earlier segment loses its default extension (9 nm slivers on
+# M2, seen by sign-off's lvs as missing wire). Each such segment becomes a path of its own in a copy of the DEF.
+def split_extended_points(source, target, vias):
+    text = open(source).read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    words = re.findall(r"\(|\)|;|[^\s();]+", text[start:end])
+    out = []
+    layer = None
+    last = None
+    splits = 0
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "NEW" or word in ("ROUTED", "FIXED", "COVER", "NOSHIELD") and out and out[-1] == "+":
+            if index + 1 < len(words):
+                layer = words[index + 1]
+                last = None
+                out += [word, layer]
+                index += 2
+                continue
+        if word == ";":
+            layer = None
+            last = None
+        if word == "(" and layer is not None:
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            if len(values) >= 2 and all(re.fullmatch(r"-?\d+|\*", value) for value in values):
+                x = values[0] if values[0] != "*" else (last[0] if last else "*")
+                y = values[1] if values[1] != "*" else (last[1] if last else "*")
+                if len(values) == 3 and last is not None:
+                    out += ["NEW", layer, "(", last[0], last[1], ")"]
+                    splits += 1
+                out += words[index:close + 1]
+                last = (x, y)
+                index = close + 1
+                continue
+        if layer is not None and word in vias:
+            others = [name for name in vias[word]["layers"] if name != layer]
+            if others:
+                layer = others[0]
+        out.append(word)
+        if word == ";":
+            out.append("\n")
+        index += 1
+    with open(target, "w") as sink:
+        sink.write(text[:start + 1])
+        sink.write(" ".join(out))
+        sink.write(text[end:])
+    return splits
+
+
 parser = argparse.ArgumentParser(description="Merge the final DEF with the platform's cell GDS")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--flow-vars", required=True)
@@ -282,8 +336,11 @@ if counts.design != arguments.top:
     errors.append(f"the DEF holds the design {counts.design}, not {arguments.top}")
 
 # Read the DEF and empty every cell but the top and the vias
+split_def = arguments.out + ".def"
+splits = split_extended_points(arguments.def_file, split_def, counts.vias)
+report(f"{splits} segments with their own extension split into paths of their own")
 layout = db.Layout()
-layout.read(arguments.def_file, options)
+layout.read(split_def, options)
 if not layout.has_cell(arguments.top):
     sys.exit(f"Error: the DEF has no cell {arguments.top}")
 layer_names = {}
