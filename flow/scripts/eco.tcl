@@ -8,19 +8,11 @@ read_constraints $project_root/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# Extraction alone leaves the timer on its estimates, so the parasitics go through a SPEF file. The rules have
-# one corner, which both timing corners read.
-proc extract_wires {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::flow_dir/eco.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Read the routed wires that the routing stage extracted
+# Extracting here would drop the router's patches, which break the M2 minimum area once the database is written.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_route.spef
 }
-define_process_corner -ext_model_index 0 X
-extract_wires
 
 # Report slack on the extracted wires
 proc report_slack {step} {
@@ -102,11 +94,18 @@ if {[file exists $drc_report]} {
   close $channel
 }
 
+# Write the database before extraction, which drops the router's patches
+save_stage 8_eco
+
 # Report timing on the extracted wires
-extract_wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/8_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/8_eco.spef
+}
 set report $flow_dir/eco_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_slack "repaired, $violations DRC violations"
-save_stage 8_eco

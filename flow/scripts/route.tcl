@@ -81,9 +81,23 @@ if {![regexp {Found (\d+) net violations} $antenna_log -> antennas]} {
   error "check_antennas gave no count"
 }
 
+# Keep an unclean result for the ECO and sign-off, which list what is left
+# The database is written before extraction, because extract_parasitics drops the router's patches and the
+# wires then break the M2 minimum area.
+if {$violations || $antennas} {
+  puts "routing left $violations DRC violations and $antennas antenna nets"
+}
+save_stage 7_route
+
 # Report timing on the extracted wires
+# Extraction alone leaves the timer on its estimates, so the parasitics go through a SPEF file, which the ECO
+# reads too. The rules have one corner, which both timing corners read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/7_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/7_route.spef
+}
 set report $flow_dir/route_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
@@ -92,9 +106,3 @@ puts [format "routed: %d DRC violations, %d antenna nets, setup WNS %.1f ps TNS 
   $violations $antennas [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-
-# Keep an unclean result for the ECO and sign-off, which list what is left
-if {$violations || $antennas} {
-  puts "routing left $violations DRC violations and $antennas antenna nets"
-}
-save_stage 7_route
