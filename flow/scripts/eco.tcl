@@ -22,90 +22,65 @@ proc report_slack {step} {
 }
 report_slack routed
 
-# Note each cell's master, place and nets before the repair
+# Note each cell's master, place and nets
 proc cell_state {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL"} {
       lappend nets [$net getName]
     }
   }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  return [list [$inst getLocation] [$inst getOrient] $nets]
 }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [cell_state $inst]]
 }
 
-# Repair setup, then hold, on the extracted wires
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -max_passes 100
-repair_timing -hold -hold_margin 5
-detailed_placement
+# Repair setup by threshold flavour alone
+# The flavours of a cell share one layout but for the implant, so a swap leaves every wire and pin in place and
+# the extracted wires stay valid. A repair that added buffers and routed them again stopped the detailed router
+# on broken connectivity (checkConnectivity) in two runs, so hold is left to the routing stage's margin.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 100
 
-# Unroute every net on a new, resized, moved or reconnected cell
-# A net that lost a load to a new buffer keeps its other cells unchanged, so the nets of the old state count too.
-set touched {}
+# Refuse any change but a flavour swap
+set swaps 0
+set errors 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [cell_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  set names [lindex $now 3]
-  if {[dict exists $before $name]} {
-    lappend names {*}[lindex [dict get $before $name] 3]
+  if {![dict exists $before $name]} {
+    puts "eco: new cell $name"
+    incr errors
+    continue
   }
-  foreach net_name $names {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      dict set touched $net_name $net
-    }
+  lassign [dict get $before $name] master state
+  set now [[$inst getMaster] getName]
+  if {$state ne [cell_state $inst]} {
+    puts "eco: $name moved or reconnected"
+    incr errors
   }
-}
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    foreach net_name [lindex [dict get $before $name] 3] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL"} {
-        dict set touched $net_name $net
-      }
-    }
+  if {$now eq $master} continue
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $now ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master ""]} {
+    puts "eco: $name changed from $master to $now"
+    incr errors
   }
+  incr swaps
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+if {[llength [$block getInsts]] != [dict size $before]} {
+  puts "eco: [expr {[dict size $before] - [llength [$block getInsts]]}] cells removed"
+  incr errors
 }
-puts "eco: [dict size $touched] nets unrouted"
-
-# Route the touched nets again
-global_route -end_incremental
-global_connect
-set drc_report $flow_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-# Count what the router left
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
+if {$errors} {
+  error "the ECO changed $errors cells beyond a flavour swap"
 }
+puts "eco: $swaps cells swapped to another threshold flavour"
 
-# Write the database before extraction, which drops the router's patches
-save_stage 8_eco
-
-# Report timing on the extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/8_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/8_eco.spef
-}
+# Report timing on the unchanged wires
 set report $flow_dir/eco_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_slack "repaired, $violations DRC violations"
+report_slack repaired
+save_stage 8_eco

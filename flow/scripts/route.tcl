@@ -49,10 +49,11 @@ report_global_slack routed
 
 # Repair on the global routes, then route the changed nets again
 # Setup read about 90 ps worse here than after the tree, mostly on BIST and write-data paths into the banks
-# that carry hold buffers.
+# that carry hold buffers. The margins cover the gap to the extracted wires, which two routed runs put at 25 to
+# 30 ps of setup and 23 to 42 ps of hold, because the ECO after routing only swaps threshold flavours.
 repair_design
-repair_timing -setup -setup_margin 10 -max_passes 200
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 35 -max_passes 200
+repair_timing -hold -hold_margin 45
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
