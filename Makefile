@@ -108,7 +108,7 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 		flow/run_tool.sh $(FLOW_DIR)/eco.log $(OPENROAD) flow/scripts/eco.tcl
 
 # Fill, stream and hand-off views
-# The stream needs klayout's Python module, which the platform's interpreter carries.
+# The stream needs KLayout's Python module, which the interpreter in PYTHON_EXE carries.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS = $(FLOW_DIR)/views
 VIEW_STAGE = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(COMMON) flow/scripts/views.tcl constraints/func.sdc

@@ -63,6 +63,34 @@ routed have no overflow or DRC figure.
      - not routed
      - not measured
      - r07_clock_tree
+   * - coarse gates and enable flops at the root point (r08)
+     - clock tree
+     - -23.5
+     - -103.4
+     - +2.5
+     - not routed
+     - not routed
+     - not measured
+     - r08_clock_tree_root
+   * - enable flops at the centre of each gate's sinks (r08)
+     - clock tree
+     - -11.1
+     - -26.6
+     - +2.5
+     - not routed
+     - not routed
+     - not measured
+     - r08_clock_tree_root
+   * - routed trial in build/flow, before fill (r10)
+     - detailed route, extracted
+     - -23.1
+     - -123.4
+     - -14.0
+     - 0
+     - 0 in the router; sign-off: 24,533 M2 minimum-area faults (patches dropped)
+     - 8,318 (sign-off placement figure)
+     - r10_first_full_pass
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
-floorplan), r05_mutants (mutants and coverage).
+floorplan), r05_mutants (mutants and coverage),
+r09_rtl_freeze (RTL freeze and the outline).

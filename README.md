@@ -8,36 +8,49 @@ about 50,000 standard cells and 13 SRAM macros. The NPU carries two copies.
 
 ![placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed and globally routed, not yet detail-routed.
-The figures below come from the runs named in the table, on the RTL, constraints and flow of
-commit 25c4633.
+**Status: not signed off.** The flow now runs from synthesis through scan stitching, clock tree,
+routing, ECO, fill and GDS to the hand-off views, and `make signoff` runs the sign-off command and
+the project's own scripts after it. The first full pass is recorded in runs/r10_first_full_pass.rst.
+Figures below name their run; the flow scripts are those of commit 5bfcc07.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | bench `workload`, signoff `bench` |
-| clock | 938 ps at SS, 0.63 V, 100 C | +10.1 ps setup WNS at placement, ideal clock, slow corner with 5% derates | runs/r03_placement.rst |
-| cells as placed | about 50,000 (ceiling 100,000) | 52,534 cells (56,772 instances with taps) | runs/r03_placement.rst |
-| outline | 4:1 at 53% utilization | 320.1 x 82.1 um (3.9:1), 53% at the floorplan | runs/r03_placement.rst |
+| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | routed trial, extracted: setup WNS -23.1 ps, hold WNS -14.0 ps | runs/r10_first_full_pass.rst |
+| cells as placed | about 50,000 (ceiling 100,000) | 52,534 cells at placement | runs/r03_placement.rst |
+| outline | 4:1 at 53% utilization, fixed at RTL freeze | 320.112 x 82.080 um (3.9:1), 52.97% | runs/r09_rtl_freeze.rst |
 | static IR drop, grid only, macros at full power | 2.4% per rail | 0.86% (VSS), 0.85% (VDD), macros only | runs/r04_grid_ir.rst |
 | SLVT share | at most 32% of instances | 5.7% at placement | runs/r06_cell_checks.rst |
 | flops behind clock gates | at least 90% | 93.6% at placement | runs/r06_cell_checks.rst |
-| idle and quarter-load power | at most 15% and 40% of full load | not measured yet | |
-| memory BIST | passes on every macro | passes on RTL; not yet on the final netlist | bench `mbist`, `mbist_stuck` |
+| idle and quarter-load power | at most 15% and 40% of full load | 4.6% and 33.9% on the placed netlist with estimated wires (development figures) | `scripts/power/run.sh` |
+| memory BIST | passes on every macro in final-netlist simulation | passes on RTL; final netlist in the full pass | bench `mbist`, `mbist_stuck` |
+| scan chains | 16, about equal | 16 chains of 443 to 444 flops; shift simulation passes on the stitched netlist | `make check`, `scripts/scan_shift/run.sh` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | signoff `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20, 2 survivors | signoff `mutants`, runs/r05_mutants.rst |
 
 ## What is closed and what is open
 
 Closed: the specification with its review table, the reference model, the RTL of every unit,
-the self-checking testbench (12 runs, all passing), coverage and mutants, the constraints of the
-three modes, synthesis, floorplan, scan flop swap, power grid and placement with setup met at
-938 ps, the grid-only IR analysis, the four-state reset simulation on the synthesized
-netlist, and the Vt mix and gated-flop share at placement.
+the self-checking testbench (12 runs, all passing), coverage and mutants in CI, the constraints
+of the three modes, synthesis, floorplan, scan flop swap, power grid, placement, scan stitching
+(checked in CI), the clock tree with the SRAM clock pins on the register tree and each coarse
+gate's enable flop beside it, routing, the ECO stage, fill, the GDS stage, the hand-off view
+targets, the scan shift simulation, the idle and quarter-load power script, and the RTL freeze
+with its outline (runs/r09_rtl_freeze.rst).
 
-Open: scan stitching and the scan shift simulation, closing the clock tree (a first tree and a
-global route with no overflow are in runs/r07_clock_tree.rst), detailed routing, fill, GDS,
-the hand-off views, gate-level simulation, the idle and quarter-load power scripts, the Vt
-and gated-flop checks on the final database, and the full sign-off run in every mode.
+Open, each listed in signoff/pending with its figure and cause:
+
+- the full sign-off run in every mode, which the first full pass produces;
+- timing closure after routing (the routed trial missed setup by 23 ps and hold by 14 ps before
+  the ECO);
+- the power grid's upper vias and pad-wide M9 straps, which break the deck's M9 maximum width
+  (2 um), M6 maximum width and V7 enclosure rules in the routed trial;
+- the insertion delay of the clock tree, 0.50 to 0.66 ns at the slow corner, which follows from two
+  gating levels (runs/r08_clock_tree_root.rst).
+
+The coarse gates sit at the centre of their units, each with its enable flop beside it, and not
+at the clock root as the plan had them. Held at the root they made the tree 80 ps longer and hold
+repair failed (runs/r08_clock_tree_root.rst).
 
 The grid-only drop at the floorplan is solved by the project's own script
 (`flow/scripts/grid_drop.py`) on the resistor network that OpenROAD writes, because OpenROAD's
@@ -48,7 +61,8 @@ not a sign-off check. Sign-off's `ir` check is the judgement once the design is 
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
-Yosys with read_slang, Verilator 5, Icarus Verilog and Python 3.
+Yosys with read_slang, Verilator 5, Icarus Verilog, Python 3, and KLayout's Python module (the
+interpreter in `$PYTHON_EXE` carries it) for the GDS stage.
 
 ## Test command
 
@@ -57,9 +71,16 @@ make ci
 ```
 
 This runs `signoff run signoff/sennar_drp.toml --only lock,design,bench,coverage,mutants`, the
-model's own checks and a regeneration of the bench cases, synthesis and the flow through
-placement, the floorplan and scan target check, the Vt and gated-flop check, the four-state reset
-simulation, and `signoff run --early` on the placed database. `.ci/run` calls it.
+model's own checks and a regeneration of the bench cases, synthesis and the flow through placement
+and scan stitching, the floorplan, pin and chain check, the Vt and gated-flop check, the
+four-state reset simulation, and `signoff run --early` on the placed database. `.ci/run` calls it.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs
+`signoff run signoff/sennar_drp.toml` and then the project's own scripts: the four-state reset
+simulation of the final netlist, the floorplan, pin, macro and chain check and the Vt and
+gated-flop check on the final database, the scan shift simulation through every chain, the idle
+and quarter-load power script, and a comparison of the committed bump sources with the ones the
+floorplan gives. It takes about three hours on 8 threads and runs outside CI.
 
 ## Layout of the repository
 
@@ -77,5 +98,6 @@ simulation, and `signoff run --early` on the placed database. `.ci/run` calls it
 | `doc/` | specification, interface, unit interfaces, integration notes, design review |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
-The build folder is `build/`. `make place` rebuilds every stage up to placement from the committed
-files, and a stage is redone only when the content of its inputs changes.
+The build folder is `build/`. Every stage writes its database there and is redone only when the
+content of its inputs changes, so `make signoff` after a change rebuilds from the first stage that
+the change touches.
