@@ -49,11 +49,12 @@ report_global_slack routed
 
 # Repair on the global routes, then route the changed nets again
 # Setup read about 90 ps worse here than after the tree, mostly on BIST and write-data paths into the banks
-# that carry hold buffers. The margins cover the gap to the extracted wires, which two routed runs put at 25 to
-# 30 ps of setup and 23 to 42 ps of hold, because the ECO after routing only swaps threshold flavours.
+# that carry hold buffers. The margins cover most of the gap to the extracted wires, which two routed runs put
+# at 25 to 30 ps of setup and 23 to 42 ps of hold, because the ECO after routing only swaps threshold flavours.
+# A hold margin of 45 ps left hold repair on 10,900 endpoints with no result after 40 minutes.
 repair_design
-repair_timing -setup -setup_margin 35 -max_passes 200
-repair_timing -hold -hold_margin 45
+repair_timing -setup -setup_margin 25 -max_passes 200
+repair_timing -hold -hold_margin 25
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
