@@ -11,20 +11,24 @@ about 50,000 standard cells and 13 SRAM macros. The NPU carries two copies.
 **Status: not signed off.** The flow now runs from synthesis through scan stitching, clock tree,
 routing, ECO, fill and GDS to the hand-off views, and `make signoff` runs the sign-off command and
 the project's own scripts after it. The first full pass is recorded in runs/r10_first_full_pass.rst.
-Figures below name their run; the flow scripts are those of commit 5bfcc07.
+The routed trial is a database of the same RTL, routed before the last fixes, which went through
+the whole sign-off command and the project's scripts (runs/r10_first_full_pass.rst). Figures below
+name their run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | bench `workload`, signoff `bench` |
-| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | routed trial, extracted: setup WNS -23.1 ps, hold WNS -14.0 ps | runs/r10_first_full_pass.rst |
-| cells as placed | about 50,000 (ceiling 100,000) | 52,534 cells at placement | runs/r03_placement.rst |
+| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup -23.1 ps (9 endpoints), hold -14.0 ps at FF (7 endpoints), shift setup +6.5 ns | signoff `slack` on the routed trial, runs/r10_first_full_pass.rst |
+| cells as placed | about 50,000 (ceiling 100,000) | 62,719 instances without fill, decap and taps on the routed trial (48,056 logic cells) | signoff `placement` on the routed trial |
+| clock tree | none stated | latency 584 ps, skew 115 ps at SS; slew 84.5 ps at 8 pins (sign-off's bar 60 ps) | signoff `clocks` on the routed trial |
+| DRC | no class of error beyond a stock block's | 22,024 judged markers on 60 of 297 windows, missed | signoff `drc` on the routed trial |
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 320.112 x 82.080 um (3.9:1), 52.97% | runs/r09_rtl_freeze.rst |
-| static IR drop, grid only, macros at full power | 2.4% per rail | 0.86% (VSS), 0.85% (VDD), macros only | runs/r04_grid_ir.rst |
-| SLVT share | at most 32% of instances | 5.7% at placement | runs/r06_cell_checks.rst |
-| flops behind clock gates | at least 90% | 93.6% at placement | runs/r06_cell_checks.rst |
-| idle and quarter-load power | at most 15% and 40% of full load | 4.6% and 33.9% on the placed netlist with estimated wires (development figures) | `scripts/power/run.sh` |
-| memory BIST | passes on every macro in final-netlist simulation | passes on RTL; final netlist in the full pass | bench `mbist`, `mbist_stuck` |
-| scan chains | 16, about equal | 16 chains of 443 to 444 flops; shift simulation passes on the stitched netlist | `make check`, `scripts/scan_shift/run.sh` |
+| static IR drop | 2.4% per rail at the workload's power | 4.83% (VDD), 4.22% (VSS), missed | signoff `ir` on the routed trial |
+| SLVT share | at most 32% of instances | 7.9% on the routed trial | `scripts/check_cells.tcl`, runs/r10_first_full_pass.rst |
+| flops behind clock gates | at least 90% | 93.6% on the routed trial | `scripts/check_cells.tcl`, runs/r10_first_full_pass.rst |
+| idle and quarter-load power | at most 15% and 40% of full load | 6.9% and 31.9% of 8.15 mW | `scripts/power/run.sh` on the routed trial |
+| memory BIST | passes on every macro in final-netlist simulation | passes on the routed trial's netlist | signoff `gatesim` on the routed trial |
+| scan chains | 16, about equal | 16 chains of 443 to 444 flops; shift simulation passes on the routed trial's netlist | `make check`, `scripts/scan_shift/run.sh` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | signoff `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20, 2 survivors | signoff `mutants`, runs/r05_mutants.rst |
 
@@ -40,13 +44,15 @@ with its outline (runs/r09_rtl_freeze.rst).
 
 Open, each listed in signoff/pending with its figure and cause:
 
-- the full sign-off run in every mode, which the first full pass produces;
-- timing closure after routing (the routed trial missed setup by 23 ps and hold by 14 ps before
-  the ECO);
-- the power grid's upper vias and pad-wide M9 straps, which break the deck's M9 maximum width
-  (2 um), M6 maximum width and V7 enclosure rules in the routed trial;
-- the insertion delay of the clock tree, 0.50 to 0.66 ns at the slow corner, which follows from two
-  gating levels (runs/r08_clock_tree_root.rst).
+- timing after routing: setup -23.1 ps and hold -14.0 ps on the routed trial, 96 pins over the
+  slew limit and 8 clock pins over the clock slew bar;
+- the power grid: static drop 4.83% against 2.4%, and pad-wide M9 straps and M5 to M8 via stacks
+  that break the deck's M9 and M6 maximum width rules;
+- routing and DRC faults: minimum area from patches that extraction dropped (fixed in the flow,
+  not yet confirmed by a run) and corner spacing on M2 to M7;
+- the sign-off record (runs/signoff.csv), written by the first run that passes the rest;
+- `make signoff` from a clean checkout to its end: the run in a fresh clone reached global routing
+  with the current flow, and its results are not yet in.
 
 The coarse gates sit at the centre of their units, each with its enable flop beside it, and not
 at the clock root as the plan had them. Held at the root they made the tree 80 ps longer and hold
