@@ -131,3 +131,7 @@ The project's own scripts on the same trial database and its netlist:
 `scripts/check_floorplan.tcl` first stopped on the routed database, because it read signal wire
 shapes through a method that a wire object does not have. Signal wire layers are judged by
 sign-off's routing check, so the script now reads only special wires for the layer check.
+
+`runs/layout.png` is drawn from the routed trial's final database by `scripts/layout_cells.tcl`
+and `scripts/layout_image.py`, with each unit's cells in a colour of their own and the macros in
+dark grey.

@@ -6,7 +6,7 @@ feature map over a 128-bit AXI4 read port, and returns 7x7 pooled INT8 features 
 stream. The block `sennar_drp` is one flat hardened block in ASAP7 at 938 ps (1.066 GHz) with
 about 50,000 standard cells and 13 SRAM macros. The NPU carries two copies.
 
-![placed layout](runs/layout.png)
+![routed trial, cells coloured by unit](runs/layout.png)
 
 **Status: not signed off.** The flow now runs from synthesis through scan stitching, clock tree,
 routing, ECO, fill and GDS to the hand-off views, and `make signoff` runs the sign-off command and
