@@ -49,12 +49,13 @@ report_global_slack routed
 
 # Repair on the global routes, then route the changed nets again
 # Setup read about 90 ps worse here than after the tree, mostly on BIST and write-data paths into the banks
-# that carry hold buffers. The margins cover most of the gap to the extracted wires, which two routed runs put
-# at 25 to 30 ps of setup and 23 to 42 ps of hold, because the ECO after routing only swaps threshold flavours.
-# A hold margin of 45 ps left hold repair on 10,900 endpoints with no result after 40 minutes.
+# that carry hold buffers. The setup margin covers most of the gap to the extracted wires, which two routed
+# runs put at 25 to 30 ps, because the ECO after routing only swaps threshold flavours. The hold gap was 23 to
+# 42 ps, but hold margins of 45 and 25 ps left the repair on 10,900 and 8,062 endpoints with no result after
+# 40 and 26 minutes, so hold keeps a 10 ps margin and its misses are listed.
 repair_design
 repair_timing -setup -setup_margin 25 -max_passes 200
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
