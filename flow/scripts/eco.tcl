@@ -41,9 +41,29 @@ foreach inst [$block getInsts] {
 # Repair setup by threshold flavour alone
 # The flavours of a cell share one layout but for the implant, so a swap leaves every wire and pin in place and
 # the extracted wires stay valid. A repair that added buffers and routed them again stopped the detailed router
-# on broken connectivity (checkConnectivity) in two runs, so hold is left to the routing stage's margin.
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 100
+# on broken connectivity (checkConnectivity) in two runs, and repair_timing restricted to its vt_swap move
+# crashed (signal 11), so the cells of each failing setup path are swapped to SLVT here, a few passes over.
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max 0.0]
+  if {![llength $paths]} break
+  set swapped_now 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+      set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {![llength $faster]} continue
+      replace_cell [$pin instance] [lindex $faster 0]
+      incr swapped_now
+    }
+  }
+  puts "eco: pass $pass, [llength $paths] failing endpoints, $swapped_now cells swapped to SLVT"
+  if {!$swapped_now} break
+}
 
 # Refuse any change but a flavour swap
 set swaps 0
