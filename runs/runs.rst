@@ -90,6 +90,15 @@ routed have no overflow or DRC figure.
      - 0 in the router; sign-off: 24,533 M2 minimum-area faults (patches dropped)
      - 8,318 (sign-off placement figure)
      - r10_first_full_pass
+   * - first full pass, make signoff in a fresh clone at 3024499 (r10)
+     - GDS and sign-off
+     - -9.3 (sign-off, SS)
+     - -78.9 (sign-off, SS)
+     - -11.8 (sign-off, FF)
+     - 0
+     - router 0; deck 477 judged markers in three power-grid rules
+     - 8,360 (sign-off placement figure)
+     - r10_first_full_pass
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),

@@ -2,198 +2,198 @@
 
 [power]
 sources.VDD = [
-  ["M9", 15.908, 60.040],
-  ["M9", 15.908, 64.040],
-  ["M9", 15.908, 68.040],
-  ["M9", 15.908, 72.040],
-  ["M9", 19.908, 60.040],
-  ["M9", 19.908, 64.040],
-  ["M9", 19.908, 68.040],
-  ["M9", 19.908, 72.040],
-  ["M9", 23.908, 60.040],
-  ["M9", 23.908, 64.040],
-  ["M9", 23.908, 68.040],
-  ["M9", 23.908, 72.040],
-  ["M9", 27.908, 60.040],
-  ["M9", 27.908, 64.040],
-  ["M9", 27.908, 68.040],
-  ["M9", 27.908, 72.040],
-  ["M9", 90.908, 10.040],
-  ["M9", 90.908, 14.040],
-  ["M9", 90.908, 18.040],
-  ["M9", 90.908, 22.040],
-  ["M9", 94.908, 10.040],
-  ["M9", 94.908, 14.040],
-  ["M9", 94.908, 18.040],
-  ["M9", 94.908, 22.040],
-  ["M9", 98.908, 10.040],
-  ["M9", 98.908, 14.040],
-  ["M9", 98.908, 18.040],
-  ["M9", 98.908, 22.040],
-  ["M9", 102.908, 10.040],
-  ["M9", 102.908, 14.040],
-  ["M9", 102.908, 18.040],
-  ["M9", 102.908, 22.040],
-  ["M9", 115.908, 60.040],
-  ["M9", 115.908, 64.040],
-  ["M9", 115.908, 68.040],
-  ["M9", 115.908, 72.040],
-  ["M9", 119.908, 60.040],
-  ["M9", 119.908, 64.040],
-  ["M9", 119.908, 68.040],
-  ["M9", 119.908, 72.040],
-  ["M9", 123.908, 60.040],
-  ["M9", 123.908, 64.040],
-  ["M9", 123.908, 68.040],
-  ["M9", 123.908, 72.040],
-  ["M9", 127.908, 60.040],
-  ["M9", 127.908, 64.040],
-  ["M9", 127.908, 68.040],
-  ["M9", 127.908, 72.040],
-  ["M9", 190.908, 10.040],
-  ["M9", 190.908, 14.040],
-  ["M9", 190.908, 18.040],
-  ["M9", 190.908, 22.040],
-  ["M9", 194.908, 10.040],
-  ["M9", 194.908, 14.040],
-  ["M9", 194.908, 18.040],
-  ["M9", 194.908, 22.040],
-  ["M9", 198.908, 10.040],
-  ["M9", 198.908, 14.040],
-  ["M9", 198.908, 18.040],
-  ["M9", 198.908, 22.040],
-  ["M9", 202.908, 10.040],
-  ["M9", 202.908, 14.040],
-  ["M9", 202.908, 18.040],
-  ["M9", 202.908, 22.040],
-  ["M9", 215.908, 60.040],
-  ["M9", 215.908, 64.040],
-  ["M9", 215.908, 68.040],
-  ["M9", 215.908, 72.040],
-  ["M9", 219.908, 60.040],
-  ["M9", 219.908, 64.040],
-  ["M9", 219.908, 68.040],
-  ["M9", 219.908, 72.040],
-  ["M9", 223.908, 60.040],
-  ["M9", 223.908, 64.040],
-  ["M9", 223.908, 68.040],
-  ["M9", 223.908, 72.040],
-  ["M9", 227.908, 60.040],
-  ["M9", 227.908, 64.040],
-  ["M9", 227.908, 68.040],
-  ["M9", 227.908, 72.040],
-  ["M9", 290.908, 10.040],
-  ["M9", 290.908, 14.040],
-  ["M9", 290.908, 18.040],
-  ["M9", 290.908, 22.040],
-  ["M9", 294.908, 10.040],
-  ["M9", 294.908, 14.040],
-  ["M9", 294.908, 18.040],
-  ["M9", 294.908, 22.040],
-  ["M9", 298.908, 10.040],
-  ["M9", 298.908, 14.040],
-  ["M9", 298.908, 18.040],
-  ["M9", 298.908, 22.040],
-  ["M9", 302.908, 10.040],
-  ["M9", 302.908, 14.040],
-  ["M9", 302.908, 18.040],
-  ["M9", 302.908, 22.040],
+  ["M9", 16.556, 60.040],
+  ["M9", 16.556, 64.040],
+  ["M9", 16.556, 68.040],
+  ["M9", 16.556, 72.040],
+  ["M9", 20.556, 60.040],
+  ["M9", 20.556, 64.040],
+  ["M9", 20.556, 68.040],
+  ["M9", 20.556, 72.040],
+  ["M9", 24.556, 60.040],
+  ["M9", 24.556, 64.040],
+  ["M9", 24.556, 68.040],
+  ["M9", 24.556, 72.040],
+  ["M9", 28.556, 60.040],
+  ["M9", 28.556, 64.040],
+  ["M9", 28.556, 68.040],
+  ["M9", 28.556, 72.040],
+  ["M9", 91.556, 10.040],
+  ["M9", 91.556, 14.040],
+  ["M9", 91.556, 18.040],
+  ["M9", 91.556, 22.040],
+  ["M9", 95.556, 10.040],
+  ["M9", 95.556, 14.040],
+  ["M9", 95.556, 18.040],
+  ["M9", 95.556, 22.040],
+  ["M9", 99.556, 10.040],
+  ["M9", 99.556, 14.040],
+  ["M9", 99.556, 18.040],
+  ["M9", 99.556, 22.040],
+  ["M9", 103.556, 10.040],
+  ["M9", 103.556, 14.040],
+  ["M9", 103.556, 18.040],
+  ["M9", 103.556, 22.040],
+  ["M9", 116.556, 60.040],
+  ["M9", 116.556, 64.040],
+  ["M9", 116.556, 68.040],
+  ["M9", 116.556, 72.040],
+  ["M9", 120.556, 60.040],
+  ["M9", 120.556, 64.040],
+  ["M9", 120.556, 68.040],
+  ["M9", 120.556, 72.040],
+  ["M9", 124.556, 60.040],
+  ["M9", 124.556, 64.040],
+  ["M9", 124.556, 68.040],
+  ["M9", 124.556, 72.040],
+  ["M9", 128.556, 60.040],
+  ["M9", 128.556, 64.040],
+  ["M9", 128.556, 68.040],
+  ["M9", 128.556, 72.040],
+  ["M9", 191.556, 10.040],
+  ["M9", 191.556, 14.040],
+  ["M9", 191.556, 18.040],
+  ["M9", 191.556, 22.040],
+  ["M9", 195.556, 10.040],
+  ["M9", 195.556, 14.040],
+  ["M9", 195.556, 18.040],
+  ["M9", 195.556, 22.040],
+  ["M9", 199.556, 10.040],
+  ["M9", 199.556, 14.040],
+  ["M9", 199.556, 18.040],
+  ["M9", 199.556, 22.040],
+  ["M9", 203.556, 10.040],
+  ["M9", 203.556, 14.040],
+  ["M9", 203.556, 18.040],
+  ["M9", 203.556, 22.040],
+  ["M9", 216.556, 60.040],
+  ["M9", 216.556, 64.040],
+  ["M9", 216.556, 68.040],
+  ["M9", 216.556, 72.040],
+  ["M9", 220.556, 60.040],
+  ["M9", 220.556, 64.040],
+  ["M9", 220.556, 68.040],
+  ["M9", 220.556, 72.040],
+  ["M9", 224.556, 60.040],
+  ["M9", 224.556, 64.040],
+  ["M9", 224.556, 68.040],
+  ["M9", 224.556, 72.040],
+  ["M9", 228.556, 60.040],
+  ["M9", 228.556, 64.040],
+  ["M9", 228.556, 68.040],
+  ["M9", 228.556, 72.040],
+  ["M9", 291.556, 10.040],
+  ["M9", 291.556, 14.040],
+  ["M9", 291.556, 18.040],
+  ["M9", 291.556, 22.040],
+  ["M9", 295.556, 10.040],
+  ["M9", 295.556, 14.040],
+  ["M9", 295.556, 18.040],
+  ["M9", 295.556, 22.040],
+  ["M9", 299.556, 10.040],
+  ["M9", 299.556, 14.040],
+  ["M9", 299.556, 18.040],
+  ["M9", 299.556, 22.040],
+  ["M9", 303.556, 10.040],
+  ["M9", 303.556, 14.040],
+  ["M9", 303.556, 18.040],
+  ["M9", 303.556, 22.040],
 ]
 sources.VSS = [
-  ["M9", 40.908, 10.040],
-  ["M9", 40.908, 14.040],
-  ["M9", 40.908, 18.040],
-  ["M9", 40.908, 22.040],
-  ["M9", 44.908, 10.040],
-  ["M9", 44.908, 14.040],
-  ["M9", 44.908, 18.040],
-  ["M9", 44.908, 22.040],
-  ["M9", 48.908, 10.040],
-  ["M9", 48.908, 14.040],
-  ["M9", 48.908, 18.040],
-  ["M9", 48.908, 22.040],
-  ["M9", 52.908, 10.040],
-  ["M9", 52.908, 14.040],
-  ["M9", 52.908, 18.040],
-  ["M9", 52.908, 22.040],
-  ["M9", 65.908, 60.040],
-  ["M9", 65.908, 64.040],
-  ["M9", 65.908, 68.040],
-  ["M9", 65.908, 72.040],
-  ["M9", 69.908, 60.040],
-  ["M9", 69.908, 64.040],
-  ["M9", 69.908, 68.040],
-  ["M9", 69.908, 72.040],
-  ["M9", 73.908, 60.040],
-  ["M9", 73.908, 64.040],
-  ["M9", 73.908, 68.040],
-  ["M9", 73.908, 72.040],
-  ["M9", 77.908, 60.040],
-  ["M9", 77.908, 64.040],
-  ["M9", 77.908, 68.040],
-  ["M9", 77.908, 72.040],
-  ["M9", 140.908, 10.040],
-  ["M9", 140.908, 14.040],
-  ["M9", 140.908, 18.040],
-  ["M9", 140.908, 22.040],
-  ["M9", 144.908, 10.040],
-  ["M9", 144.908, 14.040],
-  ["M9", 144.908, 18.040],
-  ["M9", 144.908, 22.040],
-  ["M9", 148.908, 10.040],
-  ["M9", 148.908, 14.040],
-  ["M9", 148.908, 18.040],
-  ["M9", 148.908, 22.040],
-  ["M9", 152.908, 10.040],
-  ["M9", 152.908, 14.040],
-  ["M9", 152.908, 18.040],
-  ["M9", 152.908, 22.040],
-  ["M9", 165.908, 60.040],
-  ["M9", 165.908, 64.040],
-  ["M9", 165.908, 68.040],
-  ["M9", 165.908, 72.040],
-  ["M9", 169.908, 60.040],
-  ["M9", 169.908, 64.040],
-  ["M9", 169.908, 68.040],
-  ["M9", 169.908, 72.040],
-  ["M9", 173.908, 60.040],
-  ["M9", 173.908, 64.040],
-  ["M9", 173.908, 68.040],
-  ["M9", 173.908, 72.040],
-  ["M9", 177.908, 60.040],
-  ["M9", 177.908, 64.040],
-  ["M9", 177.908, 68.040],
-  ["M9", 177.908, 72.040],
-  ["M9", 240.908, 10.040],
-  ["M9", 240.908, 14.040],
-  ["M9", 240.908, 18.040],
-  ["M9", 240.908, 22.040],
-  ["M9", 244.908, 10.040],
-  ["M9", 244.908, 14.040],
-  ["M9", 244.908, 18.040],
-  ["M9", 244.908, 22.040],
-  ["M9", 248.908, 10.040],
-  ["M9", 248.908, 14.040],
-  ["M9", 248.908, 18.040],
-  ["M9", 248.908, 22.040],
-  ["M9", 252.908, 10.040],
-  ["M9", 252.908, 14.040],
-  ["M9", 252.908, 18.040],
-  ["M9", 252.908, 22.040],
-  ["M9", 265.908, 60.040],
-  ["M9", 265.908, 64.040],
-  ["M9", 265.908, 68.040],
-  ["M9", 265.908, 72.040],
-  ["M9", 269.908, 60.040],
-  ["M9", 269.908, 64.040],
-  ["M9", 269.908, 68.040],
-  ["M9", 269.908, 72.040],
-  ["M9", 273.908, 60.040],
-  ["M9", 273.908, 64.040],
-  ["M9", 273.908, 68.040],
-  ["M9", 273.908, 72.040],
-  ["M9", 277.908, 60.040],
-  ["M9", 277.908, 64.040],
-  ["M9", 277.908, 68.040],
-  ["M9", 277.908, 72.040],
+  ["M9", 41.556, 10.040],
+  ["M9", 41.556, 14.040],
+  ["M9", 41.556, 18.040],
+  ["M9", 41.556, 22.040],
+  ["M9", 45.556, 10.040],
+  ["M9", 45.556, 14.040],
+  ["M9", 45.556, 18.040],
+  ["M9", 45.556, 22.040],
+  ["M9", 49.556, 10.040],
+  ["M9", 49.556, 14.040],
+  ["M9", 49.556, 18.040],
+  ["M9", 49.556, 22.040],
+  ["M9", 53.556, 10.040],
+  ["M9", 53.556, 14.040],
+  ["M9", 53.556, 18.040],
+  ["M9", 53.556, 22.040],
+  ["M9", 66.556, 60.040],
+  ["M9", 66.556, 64.040],
+  ["M9", 66.556, 68.040],
+  ["M9", 66.556, 72.040],
+  ["M9", 70.556, 60.040],
+  ["M9", 70.556, 64.040],
+  ["M9", 70.556, 68.040],
+  ["M9", 70.556, 72.040],
+  ["M9", 74.556, 60.040],
+  ["M9", 74.556, 64.040],
+  ["M9", 74.556, 68.040],
+  ["M9", 74.556, 72.040],
+  ["M9", 78.556, 60.040],
+  ["M9", 78.556, 64.040],
+  ["M9", 78.556, 68.040],
+  ["M9", 78.556, 72.040],
+  ["M9", 141.556, 10.040],
+  ["M9", 141.556, 14.040],
+  ["M9", 141.556, 18.040],
+  ["M9", 141.556, 22.040],
+  ["M9", 145.556, 10.040],
+  ["M9", 145.556, 14.040],
+  ["M9", 145.556, 18.040],
+  ["M9", 145.556, 22.040],
+  ["M9", 149.556, 10.040],
+  ["M9", 149.556, 14.040],
+  ["M9", 149.556, 18.040],
+  ["M9", 149.556, 22.040],
+  ["M9", 153.556, 10.040],
+  ["M9", 153.556, 14.040],
+  ["M9", 153.556, 18.040],
+  ["M9", 153.556, 22.040],
+  ["M9", 166.556, 60.040],
+  ["M9", 166.556, 64.040],
+  ["M9", 166.556, 68.040],
+  ["M9", 166.556, 72.040],
+  ["M9", 170.556, 60.040],
+  ["M9", 170.556, 64.040],
+  ["M9", 170.556, 68.040],
+  ["M9", 170.556, 72.040],
+  ["M9", 174.556, 60.040],
+  ["M9", 174.556, 64.040],
+  ["M9", 174.556, 68.040],
+  ["M9", 174.556, 72.040],
+  ["M9", 178.556, 60.040],
+  ["M9", 178.556, 64.040],
+  ["M9", 178.556, 68.040],
+  ["M9", 178.556, 72.040],
+  ["M9", 241.556, 10.040],
+  ["M9", 241.556, 14.040],
+  ["M9", 241.556, 18.040],
+  ["M9", 241.556, 22.040],
+  ["M9", 245.556, 10.040],
+  ["M9", 245.556, 14.040],
+  ["M9", 245.556, 18.040],
+  ["M9", 245.556, 22.040],
+  ["M9", 249.556, 10.040],
+  ["M9", 249.556, 14.040],
+  ["M9", 249.556, 18.040],
+  ["M9", 249.556, 22.040],
+  ["M9", 253.556, 10.040],
+  ["M9", 253.556, 14.040],
+  ["M9", 253.556, 18.040],
+  ["M9", 253.556, 22.040],
+  ["M9", 266.556, 60.040],
+  ["M9", 266.556, 64.040],
+  ["M9", 266.556, 68.040],
+  ["M9", 266.556, 72.040],
+  ["M9", 270.556, 60.040],
+  ["M9", 270.556, 64.040],
+  ["M9", 270.556, 68.040],
+  ["M9", 270.556, 72.040],
+  ["M9", 274.556, 60.040],
+  ["M9", 274.556, 64.040],
+  ["M9", 274.556, 68.040],
+  ["M9", 274.556, 72.040],
+  ["M9", 278.556, 60.040],
+  ["M9", 278.556, 64.040],
+  ["M9", 278.556, 68.040],
+  ["M9", 278.556, 72.040],
 ]

@@ -6,29 +6,30 @@ feature map over a 128-bit AXI4 read port, and returns 7x7 pooled INT8 features 
 stream. The block `sennar_drp` is one flat hardened block in ASAP7 at 938 ps (1.066 GHz) with
 about 50,000 standard cells and 13 SRAM macros. The NPU carries two copies.
 
-![routed trial, cells coloured by unit](runs/layout.png)
+![routed layout, cells coloured by unit](runs/layout.png)
 
-**Status: not signed off.** The flow now runs from synthesis through scan stitching, clock tree,
-routing, ECO, fill and GDS to the hand-off views, and `make signoff` runs the sign-off command and
-the project's own scripts after it. The first full pass is recorded in runs/r10_first_full_pass.rst.
-The routed trial is a database of the same RTL, routed before the last fixes, which went through
-the whole sign-off command and the project's scripts (runs/r10_first_full_pass.rst). Figures below
-name their run.
+**Status: not signed off.** The first full pass of `make signoff` in a fresh clone, at commit
+3024499, ran from synthesis to GDS, the hand-off views, the sign-off command and the project's
+own scripts (runs/r10_first_full_pass.rst). Sign-off's verdict with the current pending list is
+OPEN: 22 checks pass, and slack, clocks, electrical, ir, drc and record are open. Figures below
+come from that pass unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | bench `workload`, signoff `bench` |
-| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup -23.1 ps (9 endpoints), hold -14.0 ps at FF (7 endpoints), shift setup +6.5 ns | signoff `slack` on the routed trial, runs/r10_first_full_pass.rst |
-| cells as placed | about 50,000 (ceiling 100,000) | 62,719 instances without fill, decap and taps on the routed trial (48,056 logic cells) | signoff `placement` on the routed trial |
-| clock tree | none stated | latency 584 ps, skew 115 ps at SS; slew 84.5 ps at 8 pins (sign-off's bar 60 ps) | signoff `clocks` on the routed trial |
-| DRC | no class of error beyond a stock block's | 22,024 judged markers on 60 of 297 windows, missed | signoff `drc` on the routed trial |
-| outline | 4:1 at 53% utilization, fixed at RTL freeze | 320.112 x 82.080 um (3.9:1), 52.97% | runs/r09_rtl_freeze.rst |
-| static IR drop | 2.4% per rail at the workload's power | 4.83% (VDD), 4.22% (VSS), missed | signoff `ir` on the routed trial |
-| SLVT share | at most 32% of instances | 7.9% on the routed trial | `scripts/check_cells.tcl`, runs/r10_first_full_pass.rst |
-| flops behind clock gates | at least 90% | 93.6% on the routed trial | `scripts/check_cells.tcl`, runs/r10_first_full_pass.rst |
-| idle and quarter-load power | at most 15% and 40% of full load | 6.9% and 31.9% of 8.15 mW | `scripts/power/run.sh` on the routed trial |
-| memory BIST | passes on every macro in final-netlist simulation | passes on the routed trial's netlist | signoff `gatesim` on the routed trial |
-| scan chains | 16, about equal | 16 chains of 443 to 444 flops; shift simulation passes on the routed trial's netlist | `make check`, `scripts/scan_shift/run.sh` |
+| throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | signoff `bench` |
+| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup -9.3 ps (20 endpoints), hold -11.8 ps at FF (215 endpoints), missed; shift setup +6.5 ns | signoff `slack` |
+| cells as placed | about 50,000 (ceiling 100,000) | 63,183 instances without fill, decap and taps (48,056 logic cells) | signoff `placement`, `scripts/check_cells.tcl` |
+| clock tree | none stated | latency 576 ps, skew 157 ps at SS; slew 91.1 ps at 8 pins (sign-off's bar 60 ps) | signoff `clocks` |
+| outline | 4:1 at 53% utilization, fixed at RTL freeze | 320.112 x 82.080 um (3.9:1), 52.97% at the floorplan | runs/r09_rtl_freeze.rst |
+| edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, signoff `routing` |
+| static IR drop | 2.4% per rail at the workload's power | 4.83% (VDD), 4.22% (VSS), missed | signoff `ir` |
+| DRC | no class of error beyond a stock block's | 477 judged markers in three power-grid rules, missed | signoff `drc` |
+| SLVT share | at most 32% of instances | 9.1% | `scripts/check_cells.tcl` |
+| flops behind clock gates | at least 90% | 93.6% | `scripts/check_cells.tcl` |
+| idle and quarter-load power | at most 15% and 40% of full load | 7.3% and 32.2% of 25.8 mW (standard cells at TT) | `scripts/power/run.sh` |
+| memory BIST | passes on every macro in final-netlist simulation | passes | signoff `gatesim` |
+| scan chains | 16, about equal, shifted in simulation | 16 chains of 443 to 444 flops; shift simulation passes on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift/run.sh` |
+| four-state reset | no control output unknown after reset | passes on the final netlist | `scripts/reset_x/run.sh` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | signoff `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20, 2 survivors | signoff `mutants`, runs/r05_mutants.rst |
 
@@ -44,15 +45,12 @@ with its outline (runs/r09_rtl_freeze.rst).
 
 Open, each listed in signoff/pending with its figure and cause:
 
-- timing after routing: setup -23.1 ps and hold -14.0 ps on the routed trial, 96 pins over the
-  slew limit and 8 clock pins over the clock slew bar;
+- timing after routing: setup -9.3 ps and hold -11.8 ps, 102 pins over the slew limit, 8 clock
+  pins over the clock slew bar and one port register over the port skew bar;
 - the power grid: static drop 4.83% against 2.4%, and pad-wide M9 straps and M5 to M8 via stacks
-  that break the deck's M9 and M6 maximum width rules;
-- routing and DRC faults: minimum area from patches that extraction dropped (fixed in the flow,
-  not yet confirmed by a run) and corner spacing on M2 to M7;
+  that break the deck's M9 and M6 maximum width and V7 enclosure rules;
 - the sign-off record (runs/signoff.csv), written by the first run that passes the rest;
-- `make signoff` from a clean checkout to its end: the run in a fresh clone reached global routing
-  with the current flow, and its results are not yet in.
+- the bump points of two builds of the same floorplan differ by 0.648 um, for a reason not found.
 
 The coarse gates sit at the centre of their units, each with its enable flop beside it, and not
 at the clock root as the plan had them. Held at the root they made the tree 80 ps longer and hold
