@@ -11,7 +11,8 @@ about 50,000 standard cells and 13 SRAM macros. The NPU carries two copies.
 **Status: not signed off.** The first full pass of `make signoff` in a fresh clone, at commit
 3024499, ran from synthesis to GDS, the hand-off views, the sign-off command and the project's
 own scripts (runs/r10_first_full_pass.rst). Sign-off's verdict with the current pending list is
-OPEN: 22 checks pass, and slack, clocks, electrical, ir, drc and record are open. Figures below
+OPEN: 22 checks pass, and slack, clocks, electrical, ir, drc and record are open. The clone was
+resumed after each fix, so stages whose inputs were unchanged in content were kept. Figures below
 come from that pass unless the run column says otherwise.
 
 | target | specification | measured | run |
@@ -59,7 +60,8 @@ repair failed (runs/r08_clock_tree_root.rst).
 The grid-only drop at the floorplan is solved by the project's own script
 (`flow/scripts/grid_drop.py`) on the resistor network that OpenROAD writes, because OpenROAD's
 `analyze_power_grid` gave node voltages below ground on this grid. It is a floorplan estimate,
-not a sign-off check. Sign-off's `ir` check is the judgement once the design is routed.
+not a sign-off check, and it read 0.86% where sign-off's `ir` check reads 4.83% on the routed
+design (runs/r10_first_full_pass.rst), so it understates the drop.
 
 ## Tools
 
