@@ -129,8 +129,9 @@ applicable in the clone, which has no locked limits beside it; the limits file i
 
 The ir check read the bump points committed before this pass, which lie 0.648 um west of those
 that the clone's own floorplan wrote (`make power-sources-check` failed on the difference). Both
-sets lie on the 16 um M9 straps under the pads. The clone's points are now committed, and the
-cause of the difference between the two builds was not found.
+sets lie on the 16 um M9 straps under the pads. The clone's points are now committed. A second
+fresh clone, made for the CI check of commit 53afacc, wrote exactly the committed points, so the
+older points came from a stale build in the main checkout, whose cause was not traced.
 
 The project's scripts in the clone (`make -k own-checks`):
 

@@ -51,7 +51,6 @@ Open, each listed in signoff/pending with its figure and cause:
 - the power grid: static drop 4.83% against 2.4%, and pad-wide M9 straps and M5 to M8 via stacks
   that break the deck's M9 and M6 maximum width and V7 enclosure rules;
 - the sign-off record (runs/signoff.csv), written by the first run that passes the rest;
-- the bump points of two builds of the same floorplan differ by 0.648 um, for a reason not found.
 
 The coarse gates sit at the centre of their units, each with its enable flop beside it, and not
 at the clock root as the plan had them. Held at the root they made the tree 80 ps longer and hold
