@@ -22,7 +22,12 @@ survivors:
    * - `drp_packer.sv`: `pair[0]` inverted on the hold path of the packer's idle mux
      - Not killable at the ports. The hold path is used only while the packer is idle, `pair` is
        read only while `active` is 1, and `active` rises only with `bin_valid`, which also clears
-       `pair`. The proof that sign-off attempts did not finish, so it stays a survivor.
+       `pair`. The proof that sign-off attempts did not finish, so it stays a survivor. A later
+       lockstep simulation of the original and the mutated RTL, side by side on the 12 bench
+       stimuli (seed 1), found no output port that differed in any cycle, while `pair` itself
+       differed in 686 to 15,454 cycles a run. The same set-up flagged a mutant on the count path
+       (bit 0 of `pair + 1` inverted) in 50,474 of 51,885 workload cycles. The lockstep harness was
+       a scratch build and is not part of the repository.
    * - `drp_clkctrl.sv`: `work` held at 1 in the seqfill gate enable
      - Not killable at the ports. It only keeps the sequencer and fill clock running while both
        units are idle, and an extra edge changes none of their registers. Its effect is power,

@@ -99,6 +99,15 @@ routed have no overflow or DRC figure.
      - router 0; deck 477 judged markers in three power-grid rules
      - 8,360 (sign-off placement figure)
      - r10_first_full_pass
+   * - uninterrupted make signoff in a fresh clone at 9bfb6cb (r11)
+     - GDS and sign-off
+     - -9.3 (sign-off, SS)
+     - -78.9 (sign-off, SS)
+     - -11.8 (sign-off, FF)
+     - 0
+     - router 0; deck 477 judged markers in three power-grid rules
+     - 8,360 (sign-off placement figure)
+     - r11_uninterrupted_pass
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
