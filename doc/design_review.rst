@@ -31,8 +31,9 @@ First review
      - Macros alone draw 1.7 W/mm2 and one source point per bump gives about 5% static drop
        against 2.4% at the workload's power.
      - high
-     - Bumps are 16 um pads with source points across pad-wide M9 straps, the north row over the
-       bank row, dense M8 and M9 straps.
+     - Bumps are 16 um pads with source points on the M9 straps under each pad, the north row
+       over the bank row, dense M7 and M8 straps and groups of narrow M9 straps about 22 um wide
+       (runs/r12_power_grid.rst).
      - Grid-only drop analysis at the floorplan stage, then sign-off `ir`.
    * - 3
      - A bank pair's 2 x 138 pins need about 174 um2 of registers, hold buffers and BIST

@@ -474,6 +474,18 @@ tree that held all five gates at the centre of the block was 80 ps longer and mi
 registers of its unit. Each SRAM clock pin is driven by a buffer of its own beside the pin, fed
 from the branch of its unit's registers. Clock wires are estimated on M5 and routed on M4 to M7.
 
+The power grid has rails on M1 and M2 along every row and straps on every layer from M5 up. M5,
+M6 and M7 each carry one VDD and one VSS strap every 2.16 um (0.12, 0.288 and 0.544 um wide), M8
+one of each every 4.8 um (1.6 um wide), and each layer is joined to the next at every crossing.
+The bumps lie in two rows 50 um apart, with VDD and VSS alternating at a 50 um pitch and the
+rows offset by half a pitch, so each rail has six bumps. M9 may be at most 2 um wide, so each bump
+gets a group of eight 1.9 um straps at a 2.9 um step, about 22 um wide, that runs the whole height
+of the die. The groups at both ends run on to the die edge, because the partial-sum macros at the
+east end are fed by the rail whose nearest bump is in the south row. The drop analysis feeds each
+rail at points on the six straps inside each 16 um pad, four points along each strap. The M7
+straps take about half of that layer's tracks, and signals used 10,005 um of M7 in the first full
+pass (runs/r10_first_full_pass.rst).
+
 Scan chains are stitched after placement into 16 chains of equal length (within one flop). The
 flops are sorted by height into 16 bands of equal count. Each chain runs east through the lower
 half of its band and back west through the upper half, so both of its ends lie at the west edge,

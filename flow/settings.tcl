@@ -18,8 +18,12 @@ set pad_points 4
 
 # Power grid
 set m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
-set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.16 offset 1.504}
+set m7_strap {width 0.544 spacing 0.536 pitch 2.16 offset 0.8}
 set m8_strap {width 1.6 spacing 0.8 pitch 4.8 offset 2.0}
+set m9_strap_width 1.9
+set m9_strap_step 2.9
+set m9_straps_per_pad 8
 
 # Placement
 # Scan flops and clock gates stay free for sizing here, unlike in synthesis.

@@ -108,6 +108,15 @@ routed have no overflow or DRC figure.
      - router 0; deck 477 judged markers in three power-grid rules
      - 8,360 (sign-off placement figure)
      - r11_uninterrupted_pass
+   * - new grid, tie cells, port registers, slew margin (r12), build/dev3
+     - ECO, flow's own extraction
+     - +2.3
+     - 0
+     - -16.7
+     - 0
+     - router 0
+     - not measured
+     - r12_power_grid
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),

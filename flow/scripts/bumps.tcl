@@ -18,14 +18,23 @@ proc bump_list {width height} {
   return $bumps
 }
 
-# Source points across one pad, on the M9 strap under it
+# Centres of the M9 straps under one pad, relative to the pad centre
+proc pad_strap_offsets {} {
+  set offsets {}
+  for {set k 0} {$k < $::m9_straps_per_pad} {incr k} {
+    lappend offsets [expr {($k - ($::m9_straps_per_pad - 1) / 2.0) * $::m9_strap_step}]
+  }
+  return $offsets
+}
+
+# Source points across one pad, on the centres of the M9 straps inside it
 proc pad_points {x y} {
   set step [expr {$::pad_size / $::pad_points}]
   set points {}
-  for {set i 0} {$i < $::pad_points} {incr i} {
+  foreach offset [pad_strap_offsets] {
+    if {abs($offset) > $::pad_size / 2} continue
     for {set j 0} {$j < $::pad_points} {incr j} {
-      lappend points [list [expr {$x - $::pad_size / 2 + ($i + 0.5) * $step}] \
-        [expr {$y - $::pad_size / 2 + ($j + 0.5) * $step}]]
+      lappend points [list [expr {$x + $offset}] [expr {$y - $::pad_size / 2 + ($j + 0.5) * $step}]]
     }
   }
   return $points

@@ -180,6 +180,42 @@ read_constraints $project_root/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Pull late port registers up one level
+# Sign-off holds each register on a port path to within 5% of the period (46.9 ps) of the mean clock arrival
+# at the registers. A port register on a deep branch, such as the AXI reset flop on the ungated register tree,
+# came 53 ps after the mean, so one more than 35 ps late at either corner moves to the net above its leaf.
+set port_late_limit 35e-12
+set data_ports [get_ports {m_axi_* rgn_* pool_*}]
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set means {}
+dict for {pin corners} $latencies {
+  dict for {corner time} $corners {
+    dict lappend means $corner $time
+  }
+}
+dict for {corner times} $means {
+  dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach register [lsort -unique [concat [get_fanout -from $data_ports -flat -endpoints_only -only_cells] \
+  [get_fanin -to $data_ports -flat -startpoints_only -only_cells]]] {
+  set inst [$block findInst [get_full_name $register]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  set clock_iterm [$inst findITerm CLK]
+  set pin [sta::find_pin [$inst getName]/CLK]
+  if {![dict exists $latencies $pin]} continue
+  set late 0.0
+  dict for {corner time} [dict get $latencies $pin] {
+    set late [expr {max($late, $time - [dict get $means $corner])}]
+  }
+  if {$late <= $port_late_limit} continue
+  set leaf_driver [[[$clock_iterm getNet] getFirstOutput] getInst]
+  if {[[$leaf_driver getMaster] getName] ni $clock_buffers} continue
+  $clock_iterm connect [[$leaf_driver findITerm A] getNet]
+  puts [format "clock tree: port register %s %.1f ps late, moved above %s" [$inst getName] \
+    [sta::time_sta_ui $late] [$leaf_driver getName]]
+}
+estimate_parasitics -placement
+
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 10 -max_passes 200
 set hold_margin 10

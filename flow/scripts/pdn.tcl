@@ -21,30 +21,54 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 {*}[dict_flags $m5_strap]
 add_pdn_stripe -grid core -layer M6 {*}[dict_flags $m6_strap]
 
+# Upright M7 straps
+# Without them the M8 straps reached M5 only through stacked vias, whose M6 landing pads broke the 640 nm
+# maximum width of M6, and the stacks over the bank row carried half of the drop. Signals use little of M7.
+add_pdn_stripe -grid core -layer M7 {*}[dict_flags $m7_strap]
+
 # Upper straps
 add_pdn_stripe -grid core -layer M8 {*}[dict_flags $m8_strap]
 
-# Pad-wide M9 straps
-# Each bump gets a strap as wide as its pad under it, across the whole die, so the source points spread over the
-# pad and not into one via stack. Along a row every rail repeats at twice the bump pitch.
-set row_bumps {}
+# M9 strap groups under the pads
+# M9 may be at most 2 um wide, so each bump gets a group of narrow straps that spans its pad and most of the
+# way to the next pad of the other rail, across the whole die. Along a row every rail repeats at twice the
+# bump pitch. The outermost groups run on to the die edges, because the rail without a north bump at the east
+# end feeds the partial-sum macros from the south row.
+set columns {}
 foreach bump [bump_list $width $height] {
   lassign $bump net x y
-  if {![dict exists $row_bumps "$net $y"]} {
-    dict set row_bumps "$net $y" $x
-  }
+  lappend columns [list $x $net]
 }
-dict for {key x} $row_bumps {
-  add_pdn_stripe -grid core -layer M9 -width $pad_size -pitch [expr {2 * $bump_pitch}] -nets [lindex $key 0] \
-    -offset $x
+set columns [lsort -real -index 0 $columns]
+set first_x [lindex $columns 0 0]
+set last_x [lindex $columns end 0]
+set edge_clearance 0.5
+foreach column $columns {
+  lassign $column x net
+  set count $m9_straps_per_pad
+  set start [expr {$x + [lindex [pad_strap_offsets] 0]}]
+  if {$x == $first_x} {
+    while {$start - $m9_strap_step - $m9_strap_width / 2 > $edge_clearance} {
+      set start [expr {$start - $m9_strap_step}]
+      incr count
+    }
+  }
+  if {$x == $last_x} {
+    while {$start + $count * $m9_strap_step + $m9_strap_width / 2 < $width - $edge_clearance} {
+      incr count
+    }
+  }
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_step \
+    -spacing [expr {$m9_strap_step - $m9_strap_width}] -number_of_straps $count -nets $net -offset $start
 }
 
 # Vias
-# The cut pitches keep the V5 to V8 arrays at the deck's spacing, which pdngen's defaults break.
+# The cut pitches keep the V6 to V8 arrays at the deck's spacing, which pdngen's defaults break.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM pins

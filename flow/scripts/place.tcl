@@ -15,6 +15,14 @@ global_placement -skip_io -skip_nesterov_place -density $place_density
 place_pins_by_side
 global_placement -timing_driven -density $place_density
 
+# Give each tied pin a tie cell of its own
+# Synthesis leaves one TIEHI cell on 198 pins, and its slew then reached 0.75 ns at the slow corner.
+foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($variable) cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

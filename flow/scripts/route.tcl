@@ -52,10 +52,13 @@ report_global_slack routed
 # that carry hold buffers. The setup margin covers most of the gap to the extracted wires, which two routed
 # runs put at 25 to 30 ps, because the ECO after routing only swaps threshold flavours. The hold gap was 23 to
 # 42 ps, but hold margins of 45 and 25 ps left the repair on 10,900 and 8,062 endpoints with no result after
-# 40 and 26 minutes, so hold keeps a 10 ps margin and its misses are listed.
-repair_design
+# 40 and 26 minutes. At 10 ps it fixed 661 endpoints with 87 buffers, and sign-off then read -11.8 ps, so hold
+# keeps a 15 ps margin. The extracted wires also raised
+# slews by up to 35% over these estimates, and 102 pins then broke the 320 ps limit, so slew and capacitance
+# are repaired with a margin.
+repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -setup_margin 25 -max_passes 200
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
