@@ -3,8 +3,8 @@ Power grid rework
 
 The first full pass (r10_first_full_pass, r11_uninterrupted_pass) missed the drop limit on both
 rails and broke three deck rules, all in the grid. This record covers the new grid, the clock and
-slew fixes that went with it, and a run of the new flow in `build/dev3` from the floorplan to GDS,
-resumed from the kept synthesis, with its sign-off.
+slew fixes that went with it, and a run of the new flow at commit ce0f1ee in `build/dev3` from the
+floorplan to GDS (synthesis kept, its inputs unchanged since 3024499), with its sign-off.
 
 Cause
 -----
@@ -156,3 +156,60 @@ netlist.
 A CTS run stopped with `[ERROR STA-0524] -format full_clock_expa not recognized` because its script
 was edited while OpenROAD was still reading it. OpenROAD reads a script as it goes, so a stage's
 script must not change while the stage runs.
+
+Sign-off of the new flow
+------------------------
+
+`signoff run` on the `build/dev3` database, GDS and netlist, with the limits and pending list of
+the project's configuration (a local copy of signoff/sennar_drp.toml with the `build/dev3` paths):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1270 s
+   PASS  drc          3 of 3 items passed, 1274 s
+        note: the deck ran on 60 of the die's 297 windows; --seed draws others
+   fail slew/func/SS: 4 pins over; worst clkbuf_0_clk_psum/A 0.344 ns (at most 0.32)
+   fail setup/func/SS: -0.049906 ns (at least 0), rgn_data[46] to u_frontend.u_pin_slice.out_data[46]$_SDFFE_PP0P_/D; 55 of 15225 endpoints miss
+   fail hold/func/FF: -0.002283 ns (at least 0), u_coordgen.u_pass.origin_y[13]$_DFFE_PP_/QN to u_tilebuf.bank_data[89]$_DFFE_PP_/SI; 12 of 15225 endpoints miss
+   fail port_skew/func/SS/clk: 0.066956 ns (at most 0.0469), u_coordgen.u_footprint.scale_x[2]$_DFFE_PP_/CLK at 0.5115, mean 0.5785; 8 of 598 port registers over
+   fail slew/func/TT: 62.195 ps (at most 60), u_frontend.u_pin_slice.in_ready$_SDFF_PP0_/CLK; 4 of 7092 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (r11)
+     - new flow
+   * - static drop, worst rail
+     - 4.83%
+     - 2.31% (16.2 mV), pass
+   * - judged deck markers
+     - 477
+     - 0, pass
+   * - setup WNS at SS
+     - -9.3 ps (20 endpoints)
+     - -49.9 ps (55 endpoints)
+   * - hold WNS at FF
+     - -11.8 ps (215 endpoints)
+     - -2.3 ps (12 endpoints)
+   * - pins over the slew limit at SS
+     - 102
+     - 4
+   * - clock slew at TT
+     - 91.1 ps at 8 pins
+     - 62.2 ps at 4 pins
+   * - port skew
+     - 52.7 ps, 1 register late
+     - 67.0 ps, 8 registers early
+   * - power
+     - 115.7 mW
+     - 116.0 mW
+   * - cell area (sign-off)
+     - 8,360 um2
+     - 8,539 um2
+
+The scratch estimate of the drop (2.18% on VDD) was 6% under sign-off's 2.31%. The drop passes
+with little margin. The setup miss grew, on the region-stream inputs into the front end's pin
+slice, and moving late port registers up a level left eight port registers early instead of one
+late, so both need a further change. The own scripts (reset, cells, scan shift, power ratio) were
+not run on this database.

@@ -8,23 +8,29 @@ about 50,000 standard cells and 13 SRAM macros. The NPU carries two copies.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-**Status: not signed off.** The first full pass of `make signoff` in a fresh clone, at commit
-3024499, ran from synthesis to GDS, the hand-off views, the sign-off command and the project's
-own scripts (runs/r10_first_full_pass.rst). Sign-off's verdict with the current pending list is
-OPEN: 22 checks pass, and slack, clocks, electrical, ir, drc and record are open. The clone was
-resumed after each fix, so stages whose inputs were unchanged in content were kept. Figures below
-come from that pass unless the run column says otherwise.
+**Status: not signed off.** `make signoff` ran once without interruption in a fresh clone at
+commit 9bfb6cb, from synthesis to GDS, the hand-off views, the sign-off command in every mode and
+the project's own scripts, in 163 minutes (runs/r11_uninterrupted_pass.rst). Its figures equal
+those of the first full pass at 3024499 (runs/r10_first_full_pass.rst). Sign-off's verdict is
+OPEN: 22 checks pass, and slack, clocks, electrical, ir, drc and record are open. The table below
+gives the figures of that run.
+
+The power grid, tie cells, slew margin and port registers were then reworked, and the new flow at
+commit ce0f1ee was run from the floorplan to GDS with the synthesis kept, and signed off
+(runs/r12_power_grid.rst). There ir and drc pass, and slack, clocks and electrical stay open with
+the figures marked (r12) in the table. That run was resumed from synthesis and its own scripts were
+not run, so the uninterrupted run above is still the reference for them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | signoff `bench` |
-| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup -9.3 ps (20 endpoints), hold -11.8 ps at FF (215 endpoints), missed; shift setup +6.5 ns | signoff `slack` |
+| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup -9.3 ps (20 endpoints), hold -11.8 ps at FF (215 endpoints), missed; shift setup +6.5 ns. (r12) setup -49.9 ps (55 endpoints), hold -2.3 ps at FF (12 endpoints), missed | signoff `slack` |
 | cells as placed | about 50,000 (ceiling 100,000) | 63,183 instances without fill, decap and taps (48,056 logic cells) | signoff `placement`, `scripts/check_cells.tcl` |
-| clock tree | none stated | latency 576 ps, skew 157 ps at SS; slew 91.1 ps at 8 pins (sign-off's bar 60 ps) | signoff `clocks` |
+| clock tree | none stated | latency 576 ps, skew 157 ps at SS; slew 91.1 ps at 8 pins (sign-off's bar 60 ps). (r12) latency 578 ps, skew 180 ps, slew 62.2 ps at 4 pins, port skew 67.0 ps at 8 registers | signoff `clocks` |
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 320.112 x 82.080 um (3.9:1), 52.97% at the floorplan | runs/r09_rtl_freeze.rst |
 | edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, signoff `routing` |
-| static IR drop | 2.4% per rail at the workload's power | 4.83% (VDD), 4.22% (VSS), missed | signoff `ir` |
-| DRC | no class of error beyond a stock block's | 477 judged markers in three power-grid rules, missed | signoff `drc` |
+| static IR drop | 2.4% per rail at the workload's power | 4.83% (VDD), 4.22% (VSS), missed. (r12) 2.31% on the worst rail, pass | signoff `ir` |
+| DRC | no class of error beyond a stock block's | 477 judged markers in three power-grid rules, missed. (r12) 0 judged markers in 60 of 297 windows, pass | signoff `drc` |
 | SLVT share | at most 32% of instances | 9.1% | `scripts/check_cells.tcl` |
 | flops behind clock gates | at least 90% | 93.6% | `scripts/check_cells.tcl` |
 | idle and quarter-load power | at most 15% and 40% of full load | 7.3% and 32.2% of 25.8 mW (standard cells at TT) | `scripts/power/run.sh` |
@@ -44,13 +50,18 @@ gate's enable flop beside it, routing, the ECO stage, fill, the GDS stage, the h
 targets, the scan shift simulation, the idle and quarter-load power script, and the RTL freeze
 with its outline (runs/r09_rtl_freeze.rst).
 
-Open, each listed in signoff/pending with its figure and cause:
+Open, each listed in signoff/pending with its figure and cause (figures of the reworked flow,
+runs/r12_power_grid.rst):
 
-- timing after routing: setup -9.3 ps and hold -11.8 ps, 102 pins over the slew limit, 8 clock
-  pins over the clock slew bar and one port register over the port skew bar;
-- the power grid: static drop 4.83% against 2.4%, and pad-wide M9 straps and M5 to M8 via stacks
-  that break the deck's M9 and M6 maximum width and V7 enclosure rules;
-- the sign-off record (runs/signoff.csv), written by the first run that passes the rest;
+- setup -49.9 ps at SS on region-stream inputs into the front end's pin slice, whose paths carry
+  many hold buffers, and hold -2.3 ps at FF on 12 endpoints;
+- clock slew 62.2 ps at 4 register clock pins, 4 clock-tree pins over the 320 ps slew limit, and
+  8 port registers clocked up to 67 ps before the mean;
+- the sign-off record (runs/signoff.csv), written by the first run that passes the rest.
+
+Mutant 101 (the packer's `pair[0]` inverted on its idle hold path) survives. It changes no output
+in any cycle, argued in runs/r05_mutants.rst and shown by a lockstep simulation on the 12 bench
+stimuli, and sign-off's own proof of it ran out of time. The layout picture is from the first pass.
 
 The coarse gates sit at the centre of their units, each with its enable flop beside it, and not
 at the clock root as the plan had them. Held at the root they made the tree 80 ps longer and hold
@@ -58,9 +69,10 @@ repair failed (runs/r08_clock_tree_root.rst).
 
 The grid-only drop at the floorplan is solved by the project's own script
 (`flow/scripts/grid_drop.py`) on the resistor network that OpenROAD writes, because OpenROAD's
-`analyze_power_grid` gave node voltages below ground on this grid. It is a floorplan estimate,
-not a sign-off check, and it read 0.86% where sign-off's `ir` check reads 4.83% on the routed
-design (runs/r10_first_full_pass.rst), so it understates the drop.
+`analyze_power_grid` gave node voltages below ground on this grid. It counts only the
+specification's macro figures and no cells, so it shows that the grid is connected and fed, not the
+sign-off drop. It read 0.86% on the first pass's grid, where sign-off's `ir` check read 4.83%, and
+reads 0.24% on the new grid.
 
 ## Tools
 
