@@ -39,3 +39,47 @@ and the floorplan stage's log, same commit):
 The outline can now join the limits as a goal on `die_area_um2` with a maximum of 26,275 um2, the
 built die. The die height of 82.08 um is 304 rows of 0.27 um, and the width is 741 steps of 0.432 um, which
 is why the ratio is 3.9:1 rather than exactly 4:1.
+
+Outline made exactly 4:1
+------------------------
+
+The specification's outline is a 4:1 rectangle, and the limits now hold it as two goals: a die area
+between 25,900 and 26,450 um2 and a width-to-height ratio between 3.96 and 4.04. The 3.90:1 die
+above misses the ratio. Its 4.32 um height step was chosen so that rows pair up and the macros keep
+their M4 pins on track, but neither needs it. The macros are placed on the 48 nm M4 track grid
+below the north edge whatever the die height, and the core keeps an odd number of rows (299 here,
+303 before), so the rails and the first row's orientation are as before.
+
+The floorplan stage now takes an even number of 0.27 um rows for the height and four times that
+for the width, which is always a whole number of 0.432 um sites. The netlist and its area are the
+frozen ones. The bump sources in `signoff/power_sources.toml` were written again from the new die
+by the `ir` stage (six bumps per rail per row, as before). Every run from r13 on uses this outline.
+
+.. code-block:: text
+
+   cell area 6781.9 um2, macro area 7090.5 um2
+   die 324.000 x 81.000 um (300 rows), core target 26174.4 um2
+   bank row from 57.120 to 266.992 um, centre 162.056 um, die centre 162.000 um
+   floorplan: die 324.000 x 81.000 um, utilization 53.04%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - now
+   * - die
+     - 320.112 x 82.080 um
+     - 324.000 x 81.000 um
+   * - die area
+     - 26,274.8 um2
+     - 26,244.0 um2
+   * - ratio
+     - 3.90
+     - 4.00
+   * - utilization of the core
+     - 52.97%
+     - 53.04%
+
+`scripts/check_floorplan.tcl` now holds the ratio to the same 3.96 to 4.04. Run on the old die
+(`build/dev3/5_stitch.odb`) it fails that line, and on the new one it passes.

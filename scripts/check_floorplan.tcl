@@ -91,7 +91,7 @@ if {[file exists $floorplan]} {
   check "floorplan database for the utilization" 0 "$floorplan is missing"
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
-check "outline about 4:1 (3.8 to 4.2)" [expr {$aspect >= 3.8 && $aspect <= 4.2}] [format "%.1f x %.1f um, %.2f" \
+check "outline 4:1 (3.96 to 4.04)" [expr {$aspect >= 3.96 && $aspect <= 4.04}] [format "%.1f x %.1f um, %.2f" \
   [expr {[$die dx] / $units}] [expr {[$die dy] / $units}] $aspect]
 
 # Macros

@@ -2,294 +2,294 @@
 
 [power]
 sources.VDD = [
-  ["M9", 15.306, 60.040],
-  ["M9", 15.306, 64.040],
-  ["M9", 15.306, 68.040],
-  ["M9", 15.306, 72.040],
-  ["M9", 18.206, 60.040],
-  ["M9", 18.206, 64.040],
-  ["M9", 18.206, 68.040],
-  ["M9", 18.206, 72.040],
-  ["M9", 21.106, 60.040],
-  ["M9", 21.106, 64.040],
-  ["M9", 21.106, 68.040],
-  ["M9", 21.106, 72.040],
-  ["M9", 24.006, 60.040],
-  ["M9", 24.006, 64.040],
-  ["M9", 24.006, 68.040],
-  ["M9", 24.006, 72.040],
-  ["M9", 26.906, 60.040],
-  ["M9", 26.906, 64.040],
-  ["M9", 26.906, 68.040],
-  ["M9", 26.906, 72.040],
-  ["M9", 29.806, 60.040],
-  ["M9", 29.806, 64.040],
-  ["M9", 29.806, 68.040],
-  ["M9", 29.806, 72.040],
-  ["M9", 90.306, 10.040],
-  ["M9", 90.306, 14.040],
-  ["M9", 90.306, 18.040],
-  ["M9", 90.306, 22.040],
-  ["M9", 93.206, 10.040],
-  ["M9", 93.206, 14.040],
-  ["M9", 93.206, 18.040],
-  ["M9", 93.206, 22.040],
-  ["M9", 96.106, 10.040],
-  ["M9", 96.106, 14.040],
-  ["M9", 96.106, 18.040],
-  ["M9", 96.106, 22.040],
-  ["M9", 99.006, 10.040],
-  ["M9", 99.006, 14.040],
-  ["M9", 99.006, 18.040],
-  ["M9", 99.006, 22.040],
-  ["M9", 101.906, 10.040],
-  ["M9", 101.906, 14.040],
-  ["M9", 101.906, 18.040],
-  ["M9", 101.906, 22.040],
-  ["M9", 104.806, 10.040],
-  ["M9", 104.806, 14.040],
-  ["M9", 104.806, 18.040],
-  ["M9", 104.806, 22.040],
-  ["M9", 115.306, 60.040],
-  ["M9", 115.306, 64.040],
-  ["M9", 115.306, 68.040],
-  ["M9", 115.306, 72.040],
-  ["M9", 118.206, 60.040],
-  ["M9", 118.206, 64.040],
-  ["M9", 118.206, 68.040],
-  ["M9", 118.206, 72.040],
-  ["M9", 121.106, 60.040],
-  ["M9", 121.106, 64.040],
-  ["M9", 121.106, 68.040],
-  ["M9", 121.106, 72.040],
-  ["M9", 124.006, 60.040],
-  ["M9", 124.006, 64.040],
-  ["M9", 124.006, 68.040],
-  ["M9", 124.006, 72.040],
-  ["M9", 126.906, 60.040],
-  ["M9", 126.906, 64.040],
-  ["M9", 126.906, 68.040],
-  ["M9", 126.906, 72.040],
-  ["M9", 129.806, 60.040],
-  ["M9", 129.806, 64.040],
-  ["M9", 129.806, 68.040],
-  ["M9", 129.806, 72.040],
-  ["M9", 190.306, 10.040],
-  ["M9", 190.306, 14.040],
-  ["M9", 190.306, 18.040],
-  ["M9", 190.306, 22.040],
-  ["M9", 193.206, 10.040],
-  ["M9", 193.206, 14.040],
-  ["M9", 193.206, 18.040],
-  ["M9", 193.206, 22.040],
-  ["M9", 196.106, 10.040],
-  ["M9", 196.106, 14.040],
-  ["M9", 196.106, 18.040],
-  ["M9", 196.106, 22.040],
-  ["M9", 199.006, 10.040],
-  ["M9", 199.006, 14.040],
-  ["M9", 199.006, 18.040],
-  ["M9", 199.006, 22.040],
-  ["M9", 201.906, 10.040],
-  ["M9", 201.906, 14.040],
-  ["M9", 201.906, 18.040],
-  ["M9", 201.906, 22.040],
-  ["M9", 204.806, 10.040],
-  ["M9", 204.806, 14.040],
-  ["M9", 204.806, 18.040],
-  ["M9", 204.806, 22.040],
-  ["M9", 215.306, 60.040],
-  ["M9", 215.306, 64.040],
-  ["M9", 215.306, 68.040],
-  ["M9", 215.306, 72.040],
-  ["M9", 218.206, 60.040],
-  ["M9", 218.206, 64.040],
-  ["M9", 218.206, 68.040],
-  ["M9", 218.206, 72.040],
-  ["M9", 221.106, 60.040],
-  ["M9", 221.106, 64.040],
-  ["M9", 221.106, 68.040],
-  ["M9", 221.106, 72.040],
-  ["M9", 224.006, 60.040],
-  ["M9", 224.006, 64.040],
-  ["M9", 224.006, 68.040],
-  ["M9", 224.006, 72.040],
-  ["M9", 226.906, 60.040],
-  ["M9", 226.906, 64.040],
-  ["M9", 226.906, 68.040],
-  ["M9", 226.906, 72.040],
-  ["M9", 229.806, 60.040],
-  ["M9", 229.806, 64.040],
-  ["M9", 229.806, 68.040],
-  ["M9", 229.806, 72.040],
-  ["M9", 290.306, 10.040],
-  ["M9", 290.306, 14.040],
-  ["M9", 290.306, 18.040],
-  ["M9", 290.306, 22.040],
-  ["M9", 293.206, 10.040],
-  ["M9", 293.206, 14.040],
-  ["M9", 293.206, 18.040],
-  ["M9", 293.206, 22.040],
-  ["M9", 296.106, 10.040],
-  ["M9", 296.106, 14.040],
-  ["M9", 296.106, 18.040],
-  ["M9", 296.106, 22.040],
-  ["M9", 299.006, 10.040],
-  ["M9", 299.006, 14.040],
-  ["M9", 299.006, 18.040],
-  ["M9", 299.006, 22.040],
-  ["M9", 301.906, 10.040],
-  ["M9", 301.906, 14.040],
-  ["M9", 301.906, 18.040],
-  ["M9", 301.906, 22.040],
-  ["M9", 304.806, 10.040],
-  ["M9", 304.806, 14.040],
-  ["M9", 304.806, 18.040],
-  ["M9", 304.806, 22.040],
+  ["M9", 17.250, 59.500],
+  ["M9", 17.250, 63.500],
+  ["M9", 17.250, 67.500],
+  ["M9", 17.250, 71.500],
+  ["M9", 20.150, 59.500],
+  ["M9", 20.150, 63.500],
+  ["M9", 20.150, 67.500],
+  ["M9", 20.150, 71.500],
+  ["M9", 23.050, 59.500],
+  ["M9", 23.050, 63.500],
+  ["M9", 23.050, 67.500],
+  ["M9", 23.050, 71.500],
+  ["M9", 25.950, 59.500],
+  ["M9", 25.950, 63.500],
+  ["M9", 25.950, 67.500],
+  ["M9", 25.950, 71.500],
+  ["M9", 28.850, 59.500],
+  ["M9", 28.850, 63.500],
+  ["M9", 28.850, 67.500],
+  ["M9", 28.850, 71.500],
+  ["M9", 31.750, 59.500],
+  ["M9", 31.750, 63.500],
+  ["M9", 31.750, 67.500],
+  ["M9", 31.750, 71.500],
+  ["M9", 92.250, 9.500],
+  ["M9", 92.250, 13.500],
+  ["M9", 92.250, 17.500],
+  ["M9", 92.250, 21.500],
+  ["M9", 95.150, 9.500],
+  ["M9", 95.150, 13.500],
+  ["M9", 95.150, 17.500],
+  ["M9", 95.150, 21.500],
+  ["M9", 98.050, 9.500],
+  ["M9", 98.050, 13.500],
+  ["M9", 98.050, 17.500],
+  ["M9", 98.050, 21.500],
+  ["M9", 100.950, 9.500],
+  ["M9", 100.950, 13.500],
+  ["M9", 100.950, 17.500],
+  ["M9", 100.950, 21.500],
+  ["M9", 103.850, 9.500],
+  ["M9", 103.850, 13.500],
+  ["M9", 103.850, 17.500],
+  ["M9", 103.850, 21.500],
+  ["M9", 106.750, 9.500],
+  ["M9", 106.750, 13.500],
+  ["M9", 106.750, 17.500],
+  ["M9", 106.750, 21.500],
+  ["M9", 117.250, 59.500],
+  ["M9", 117.250, 63.500],
+  ["M9", 117.250, 67.500],
+  ["M9", 117.250, 71.500],
+  ["M9", 120.150, 59.500],
+  ["M9", 120.150, 63.500],
+  ["M9", 120.150, 67.500],
+  ["M9", 120.150, 71.500],
+  ["M9", 123.050, 59.500],
+  ["M9", 123.050, 63.500],
+  ["M9", 123.050, 67.500],
+  ["M9", 123.050, 71.500],
+  ["M9", 125.950, 59.500],
+  ["M9", 125.950, 63.500],
+  ["M9", 125.950, 67.500],
+  ["M9", 125.950, 71.500],
+  ["M9", 128.850, 59.500],
+  ["M9", 128.850, 63.500],
+  ["M9", 128.850, 67.500],
+  ["M9", 128.850, 71.500],
+  ["M9", 131.750, 59.500],
+  ["M9", 131.750, 63.500],
+  ["M9", 131.750, 67.500],
+  ["M9", 131.750, 71.500],
+  ["M9", 192.250, 9.500],
+  ["M9", 192.250, 13.500],
+  ["M9", 192.250, 17.500],
+  ["M9", 192.250, 21.500],
+  ["M9", 195.150, 9.500],
+  ["M9", 195.150, 13.500],
+  ["M9", 195.150, 17.500],
+  ["M9", 195.150, 21.500],
+  ["M9", 198.050, 9.500],
+  ["M9", 198.050, 13.500],
+  ["M9", 198.050, 17.500],
+  ["M9", 198.050, 21.500],
+  ["M9", 200.950, 9.500],
+  ["M9", 200.950, 13.500],
+  ["M9", 200.950, 17.500],
+  ["M9", 200.950, 21.500],
+  ["M9", 203.850, 9.500],
+  ["M9", 203.850, 13.500],
+  ["M9", 203.850, 17.500],
+  ["M9", 203.850, 21.500],
+  ["M9", 206.750, 9.500],
+  ["M9", 206.750, 13.500],
+  ["M9", 206.750, 17.500],
+  ["M9", 206.750, 21.500],
+  ["M9", 217.250, 59.500],
+  ["M9", 217.250, 63.500],
+  ["M9", 217.250, 67.500],
+  ["M9", 217.250, 71.500],
+  ["M9", 220.150, 59.500],
+  ["M9", 220.150, 63.500],
+  ["M9", 220.150, 67.500],
+  ["M9", 220.150, 71.500],
+  ["M9", 223.050, 59.500],
+  ["M9", 223.050, 63.500],
+  ["M9", 223.050, 67.500],
+  ["M9", 223.050, 71.500],
+  ["M9", 225.950, 59.500],
+  ["M9", 225.950, 63.500],
+  ["M9", 225.950, 67.500],
+  ["M9", 225.950, 71.500],
+  ["M9", 228.850, 59.500],
+  ["M9", 228.850, 63.500],
+  ["M9", 228.850, 67.500],
+  ["M9", 228.850, 71.500],
+  ["M9", 231.750, 59.500],
+  ["M9", 231.750, 63.500],
+  ["M9", 231.750, 67.500],
+  ["M9", 231.750, 71.500],
+  ["M9", 292.250, 9.500],
+  ["M9", 292.250, 13.500],
+  ["M9", 292.250, 17.500],
+  ["M9", 292.250, 21.500],
+  ["M9", 295.150, 9.500],
+  ["M9", 295.150, 13.500],
+  ["M9", 295.150, 17.500],
+  ["M9", 295.150, 21.500],
+  ["M9", 298.050, 9.500],
+  ["M9", 298.050, 13.500],
+  ["M9", 298.050, 17.500],
+  ["M9", 298.050, 21.500],
+  ["M9", 300.950, 9.500],
+  ["M9", 300.950, 13.500],
+  ["M9", 300.950, 17.500],
+  ["M9", 300.950, 21.500],
+  ["M9", 303.850, 9.500],
+  ["M9", 303.850, 13.500],
+  ["M9", 303.850, 17.500],
+  ["M9", 303.850, 21.500],
+  ["M9", 306.750, 9.500],
+  ["M9", 306.750, 13.500],
+  ["M9", 306.750, 17.500],
+  ["M9", 306.750, 21.500],
 ]
 sources.VSS = [
-  ["M9", 40.306, 10.040],
-  ["M9", 40.306, 14.040],
-  ["M9", 40.306, 18.040],
-  ["M9", 40.306, 22.040],
-  ["M9", 43.206, 10.040],
-  ["M9", 43.206, 14.040],
-  ["M9", 43.206, 18.040],
-  ["M9", 43.206, 22.040],
-  ["M9", 46.106, 10.040],
-  ["M9", 46.106, 14.040],
-  ["M9", 46.106, 18.040],
-  ["M9", 46.106, 22.040],
-  ["M9", 49.006, 10.040],
-  ["M9", 49.006, 14.040],
-  ["M9", 49.006, 18.040],
-  ["M9", 49.006, 22.040],
-  ["M9", 51.906, 10.040],
-  ["M9", 51.906, 14.040],
-  ["M9", 51.906, 18.040],
-  ["M9", 51.906, 22.040],
-  ["M9", 54.806, 10.040],
-  ["M9", 54.806, 14.040],
-  ["M9", 54.806, 18.040],
-  ["M9", 54.806, 22.040],
-  ["M9", 65.306, 60.040],
-  ["M9", 65.306, 64.040],
-  ["M9", 65.306, 68.040],
-  ["M9", 65.306, 72.040],
-  ["M9", 68.206, 60.040],
-  ["M9", 68.206, 64.040],
-  ["M9", 68.206, 68.040],
-  ["M9", 68.206, 72.040],
-  ["M9", 71.106, 60.040],
-  ["M9", 71.106, 64.040],
-  ["M9", 71.106, 68.040],
-  ["M9", 71.106, 72.040],
-  ["M9", 74.006, 60.040],
-  ["M9", 74.006, 64.040],
-  ["M9", 74.006, 68.040],
-  ["M9", 74.006, 72.040],
-  ["M9", 76.906, 60.040],
-  ["M9", 76.906, 64.040],
-  ["M9", 76.906, 68.040],
-  ["M9", 76.906, 72.040],
-  ["M9", 79.806, 60.040],
-  ["M9", 79.806, 64.040],
-  ["M9", 79.806, 68.040],
-  ["M9", 79.806, 72.040],
-  ["M9", 140.306, 10.040],
-  ["M9", 140.306, 14.040],
-  ["M9", 140.306, 18.040],
-  ["M9", 140.306, 22.040],
-  ["M9", 143.206, 10.040],
-  ["M9", 143.206, 14.040],
-  ["M9", 143.206, 18.040],
-  ["M9", 143.206, 22.040],
-  ["M9", 146.106, 10.040],
-  ["M9", 146.106, 14.040],
-  ["M9", 146.106, 18.040],
-  ["M9", 146.106, 22.040],
-  ["M9", 149.006, 10.040],
-  ["M9", 149.006, 14.040],
-  ["M9", 149.006, 18.040],
-  ["M9", 149.006, 22.040],
-  ["M9", 151.906, 10.040],
-  ["M9", 151.906, 14.040],
-  ["M9", 151.906, 18.040],
-  ["M9", 151.906, 22.040],
-  ["M9", 154.806, 10.040],
-  ["M9", 154.806, 14.040],
-  ["M9", 154.806, 18.040],
-  ["M9", 154.806, 22.040],
-  ["M9", 165.306, 60.040],
-  ["M9", 165.306, 64.040],
-  ["M9", 165.306, 68.040],
-  ["M9", 165.306, 72.040],
-  ["M9", 168.206, 60.040],
-  ["M9", 168.206, 64.040],
-  ["M9", 168.206, 68.040],
-  ["M9", 168.206, 72.040],
-  ["M9", 171.106, 60.040],
-  ["M9", 171.106, 64.040],
-  ["M9", 171.106, 68.040],
-  ["M9", 171.106, 72.040],
-  ["M9", 174.006, 60.040],
-  ["M9", 174.006, 64.040],
-  ["M9", 174.006, 68.040],
-  ["M9", 174.006, 72.040],
-  ["M9", 176.906, 60.040],
-  ["M9", 176.906, 64.040],
-  ["M9", 176.906, 68.040],
-  ["M9", 176.906, 72.040],
-  ["M9", 179.806, 60.040],
-  ["M9", 179.806, 64.040],
-  ["M9", 179.806, 68.040],
-  ["M9", 179.806, 72.040],
-  ["M9", 240.306, 10.040],
-  ["M9", 240.306, 14.040],
-  ["M9", 240.306, 18.040],
-  ["M9", 240.306, 22.040],
-  ["M9", 243.206, 10.040],
-  ["M9", 243.206, 14.040],
-  ["M9", 243.206, 18.040],
-  ["M9", 243.206, 22.040],
-  ["M9", 246.106, 10.040],
-  ["M9", 246.106, 14.040],
-  ["M9", 246.106, 18.040],
-  ["M9", 246.106, 22.040],
-  ["M9", 249.006, 10.040],
-  ["M9", 249.006, 14.040],
-  ["M9", 249.006, 18.040],
-  ["M9", 249.006, 22.040],
-  ["M9", 251.906, 10.040],
-  ["M9", 251.906, 14.040],
-  ["M9", 251.906, 18.040],
-  ["M9", 251.906, 22.040],
-  ["M9", 254.806, 10.040],
-  ["M9", 254.806, 14.040],
-  ["M9", 254.806, 18.040],
-  ["M9", 254.806, 22.040],
-  ["M9", 265.306, 60.040],
-  ["M9", 265.306, 64.040],
-  ["M9", 265.306, 68.040],
-  ["M9", 265.306, 72.040],
-  ["M9", 268.206, 60.040],
-  ["M9", 268.206, 64.040],
-  ["M9", 268.206, 68.040],
-  ["M9", 268.206, 72.040],
-  ["M9", 271.106, 60.040],
-  ["M9", 271.106, 64.040],
-  ["M9", 271.106, 68.040],
-  ["M9", 271.106, 72.040],
-  ["M9", 274.006, 60.040],
-  ["M9", 274.006, 64.040],
-  ["M9", 274.006, 68.040],
-  ["M9", 274.006, 72.040],
-  ["M9", 276.906, 60.040],
-  ["M9", 276.906, 64.040],
-  ["M9", 276.906, 68.040],
-  ["M9", 276.906, 72.040],
-  ["M9", 279.806, 60.040],
-  ["M9", 279.806, 64.040],
-  ["M9", 279.806, 68.040],
-  ["M9", 279.806, 72.040],
+  ["M9", 42.250, 9.500],
+  ["M9", 42.250, 13.500],
+  ["M9", 42.250, 17.500],
+  ["M9", 42.250, 21.500],
+  ["M9", 45.150, 9.500],
+  ["M9", 45.150, 13.500],
+  ["M9", 45.150, 17.500],
+  ["M9", 45.150, 21.500],
+  ["M9", 48.050, 9.500],
+  ["M9", 48.050, 13.500],
+  ["M9", 48.050, 17.500],
+  ["M9", 48.050, 21.500],
+  ["M9", 50.950, 9.500],
+  ["M9", 50.950, 13.500],
+  ["M9", 50.950, 17.500],
+  ["M9", 50.950, 21.500],
+  ["M9", 53.850, 9.500],
+  ["M9", 53.850, 13.500],
+  ["M9", 53.850, 17.500],
+  ["M9", 53.850, 21.500],
+  ["M9", 56.750, 9.500],
+  ["M9", 56.750, 13.500],
+  ["M9", 56.750, 17.500],
+  ["M9", 56.750, 21.500],
+  ["M9", 67.250, 59.500],
+  ["M9", 67.250, 63.500],
+  ["M9", 67.250, 67.500],
+  ["M9", 67.250, 71.500],
+  ["M9", 70.150, 59.500],
+  ["M9", 70.150, 63.500],
+  ["M9", 70.150, 67.500],
+  ["M9", 70.150, 71.500],
+  ["M9", 73.050, 59.500],
+  ["M9", 73.050, 63.500],
+  ["M9", 73.050, 67.500],
+  ["M9", 73.050, 71.500],
+  ["M9", 75.950, 59.500],
+  ["M9", 75.950, 63.500],
+  ["M9", 75.950, 67.500],
+  ["M9", 75.950, 71.500],
+  ["M9", 78.850, 59.500],
+  ["M9", 78.850, 63.500],
+  ["M9", 78.850, 67.500],
+  ["M9", 78.850, 71.500],
+  ["M9", 81.750, 59.500],
+  ["M9", 81.750, 63.500],
+  ["M9", 81.750, 67.500],
+  ["M9", 81.750, 71.500],
+  ["M9", 142.250, 9.500],
+  ["M9", 142.250, 13.500],
+  ["M9", 142.250, 17.500],
+  ["M9", 142.250, 21.500],
+  ["M9", 145.150, 9.500],
+  ["M9", 145.150, 13.500],
+  ["M9", 145.150, 17.500],
+  ["M9", 145.150, 21.500],
+  ["M9", 148.050, 9.500],
+  ["M9", 148.050, 13.500],
+  ["M9", 148.050, 17.500],
+  ["M9", 148.050, 21.500],
+  ["M9", 150.950, 9.500],
+  ["M9", 150.950, 13.500],
+  ["M9", 150.950, 17.500],
+  ["M9", 150.950, 21.500],
+  ["M9", 153.850, 9.500],
+  ["M9", 153.850, 13.500],
+  ["M9", 153.850, 17.500],
+  ["M9", 153.850, 21.500],
+  ["M9", 156.750, 9.500],
+  ["M9", 156.750, 13.500],
+  ["M9", 156.750, 17.500],
+  ["M9", 156.750, 21.500],
+  ["M9", 167.250, 59.500],
+  ["M9", 167.250, 63.500],
+  ["M9", 167.250, 67.500],
+  ["M9", 167.250, 71.500],
+  ["M9", 170.150, 59.500],
+  ["M9", 170.150, 63.500],
+  ["M9", 170.150, 67.500],
+  ["M9", 170.150, 71.500],
+  ["M9", 173.050, 59.500],
+  ["M9", 173.050, 63.500],
+  ["M9", 173.050, 67.500],
+  ["M9", 173.050, 71.500],
+  ["M9", 175.950, 59.500],
+  ["M9", 175.950, 63.500],
+  ["M9", 175.950, 67.500],
+  ["M9", 175.950, 71.500],
+  ["M9", 178.850, 59.500],
+  ["M9", 178.850, 63.500],
+  ["M9", 178.850, 67.500],
+  ["M9", 178.850, 71.500],
+  ["M9", 181.750, 59.500],
+  ["M9", 181.750, 63.500],
+  ["M9", 181.750, 67.500],
+  ["M9", 181.750, 71.500],
+  ["M9", 242.250, 9.500],
+  ["M9", 242.250, 13.500],
+  ["M9", 242.250, 17.500],
+  ["M9", 242.250, 21.500],
+  ["M9", 245.150, 9.500],
+  ["M9", 245.150, 13.500],
+  ["M9", 245.150, 17.500],
+  ["M9", 245.150, 21.500],
+  ["M9", 248.050, 9.500],
+  ["M9", 248.050, 13.500],
+  ["M9", 248.050, 17.500],
+  ["M9", 248.050, 21.500],
+  ["M9", 250.950, 9.500],
+  ["M9", 250.950, 13.500],
+  ["M9", 250.950, 17.500],
+  ["M9", 250.950, 21.500],
+  ["M9", 253.850, 9.500],
+  ["M9", 253.850, 13.500],
+  ["M9", 253.850, 17.500],
+  ["M9", 253.850, 21.500],
+  ["M9", 256.750, 9.500],
+  ["M9", 256.750, 13.500],
+  ["M9", 256.750, 17.500],
+  ["M9", 256.750, 21.500],
+  ["M9", 267.250, 59.500],
+  ["M9", 267.250, 63.500],
+  ["M9", 267.250, 67.500],
+  ["M9", 267.250, 71.500],
+  ["M9", 270.150, 59.500],
+  ["M9", 270.150, 63.500],
+  ["M9", 270.150, 67.500],
+  ["M9", 270.150, 71.500],
+  ["M9", 273.050, 59.500],
+  ["M9", 273.050, 63.500],
+  ["M9", 273.050, 67.500],
+  ["M9", 273.050, 71.500],
+  ["M9", 275.950, 59.500],
+  ["M9", 275.950, 63.500],
+  ["M9", 275.950, 67.500],
+  ["M9", 275.950, 71.500],
+  ["M9", 278.850, 59.500],
+  ["M9", 278.850, 63.500],
+  ["M9", 278.850, 67.500],
+  ["M9", 278.850, 71.500],
+  ["M9", 281.750, 59.500],
+  ["M9", 281.750, 63.500],
+  ["M9", 281.750, 67.500],
+  ["M9", 281.750, 71.500],
 ]

@@ -92,3 +92,17 @@ load_ff = 4.0
 figure = "region_cycles_at_8_lanes"
 value = "bench_region_cycles * bench_lanes / 8"
 max = 6272
+
+# Outline, fixed at RTL freeze: a 4:1 rectangle at 53% utilization. The frozen
+# netlist's standard-cell area (6,781.9 um2) and the macro area (7,090.5 um2)
+# over 0.53 give 26,174 um2; the die lies within about 1% of that.
+[[goal]]
+figure = "die_area_um2"
+min = 25900
+max = 26450
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.96
+max = 4.04

@@ -29,17 +29,19 @@ foreach inst [$block getInsts] {
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # Size the die
-# The core holds the cells and macros at the target utilization. The die adds one row below it, so that the
-# bottom VSS rail does not lie on the die edge, where pdngen drops its vias. The die height is a whole number of
-# 4.32 um steps, so that rows pair up and the macros, flush with the north edge, keep their M4 pins on track.
-# The width takes up the rest of the area on the 0.432 um site and M5 grid.
+# The die is a 4:1 rectangle of whole rows. Four times an even number of 0.27 um rows is a whole number of
+# 0.432 um sites, so the width lands on the site and M5 grid too. The core starts one row above the die's south
+# edge, so that the bottom VSS rail does not lie on the edge, where pdngen drops its vias. The macros stand
+# flush with the north edge on the 48 nm M4 track grid (see place_north).
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 0.27
-set height_step 4.32
-set width_step 0.432
-set height [expr {$height_step * round((sqrt($core_target / $aspect_ratio) + $row_height) / $height_step)}]
-set width [expr {$width_step * round($core_target / ($height - $row_height) / $width_step)}]
-puts [format "die %.3f x %.3f um, core target %.1f um2" $width $height $core_target]
+set rows [expr {2 * round(sqrt($core_target / $aspect_ratio) / $row_height / 2)}]
+set height [expr {$rows * $row_height}]
+set width [expr {$aspect_ratio * $height}]
+if {abs($width / 0.432 - round($width / 0.432)) > 1e-6} {
+  error [format "die width %.3f um is off the 0.432 um site grid" $width]
+}
+puts [format "die %.3f x %.3f um (%d rows), core target %.1f um2" $width $height $rows $core_target]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $row_height $width $height" \
   -site $site
 source $::env(MAKE_TRACKS)
