@@ -49,6 +49,30 @@ foreach macro $::env(POWER_MACROS) {
 puts "section macros"
 puts "macro_instances [llength $macros]"
 puts "end macros"
+
+# List the activity of every macro enable pin in the window
+set enable_pins {
+  fakeram_256x64 {ce_in}
+  fakeram_32x46 {ce_in}
+  fakeregfile_64x64 {wen_in ren_in}
+}
+puts "section enables"
+foreach macro $macros {
+  set cell [get_property $macro ref_name]
+  if {![dict exists $enable_pins $cell]} {
+    error "no enable pins listed for $cell"
+  }
+  foreach name [dict get $enable_pins $cell] {
+    set pin [get_pins -quiet -of_objects $macro -filter "lib_pin_name == $name"]
+    if {[llength $pin] != 1} {
+      error "[get_full_name $macro] has no pin $name"
+    }
+    lassign [get_property $pin activity] density duty origin
+    puts "enable [string map {\\ {}} [get_full_name $macro]] $cell $name $density $duty $origin"
+  }
+}
+puts "end enables"
+
 report_power -format json -digits 6 > $out/power.json
 report_power -instances $macros -format json -digits 6 > $out/macros.json
 report_power -digits 4

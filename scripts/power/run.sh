@@ -10,6 +10,8 @@ work=$(realpath -m "${3:-$root/build/power}")
 here=$root/scripts/power
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 python=${PYTHON:-python3}
+threads=${THREADS:-4}
+signoff_config=${POWER_SIGNOFF_CONFIG:-$root/signoff/sennar_drp.toml}
 mkdir -p "$work"
 
 # Check the inputs
@@ -23,6 +25,7 @@ fi
 for tool in verilator sta "$python"; do
     command -v "$tool" > /dev/null || { echo "power: $tool is not installed"; exit 1; }
 done
+test -f "$signoff_config" || { echo "power: $signoff_config is missing"; exit 1; }
 
 # Read the bench, the macros and the constraints from the design record
 design() {
@@ -53,16 +56,23 @@ stamp=$(cat "${sources[@]}" "$here/power_main.cpp" | sha256sum | cut -d' ' -f1)
 if [ -x "$work/obj/simv" ] && [ "$(cat "$work/obj/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "power: simulation of this netlist already built"
 else
-    echo "power: building the simulation (about ten minutes)"
+    echo "power: building the simulation with $threads jobs (about ten minutes)"
     rm -rf "$work/obj"
     start=$SECONDS
-    verilator --cc --exe --build -j 4 --timing --trace-saif --trace-underscore \
+    verilator --cc --exe --build -j "$threads" --timing --trace-saif --trace-underscore \
         --top-module "$bench_top" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Mdir "$work/obj" -o simv "${sources[@]}" "$here/power_main.cpp" \
         > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; echo "power: build failed"; exit 1; }
     echo "$stamp" > "$work/obj/stamp"
     echo "power: built in $((SECONDS - start)) s"
 fi
+
+# Keep at most one job per thread
+wait_for_thread() {
+    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+        wait -n || true
+    done
+}
 
 # Simulate the three runs side by side, one thread each, recording the window's activity
 run_bench() {
@@ -75,8 +85,9 @@ run_bench() {
     echo "$((SECONDS - start))" > "$folder/sim.seconds"
     echo "power: $run simulated in $((SECONDS - start)) s, $(grep -E '^BENCH (PASS|FAIL)' "$folder/sim.log" | head -1)"
 }
-echo "power: simulating workload, idle and quarter"
+echo "power: simulating workload, idle and quarter on $threads threads"
 for run in workload idle quarter; do
+    wait_for_thread
     run_bench "$run" &
 done
 wait
@@ -98,10 +109,11 @@ measure() {
 }
 echo "power: measuring power at the typical corner"
 for run in workload idle quarter; do
+    wait_for_thread
     measure "$run" &
 done
 wait
 
 # Compare the runs
-"$python" "$here/summary.py" "$work" "$netlist" "$spef" \
+"$python" "$here/summary.py" "$work" "$netlist" "$spef" --sdc "$sdc" --signoff-config "$signoff_config" \
     --idle-limit "${POWER_IDLE_LIMIT:-0.15}" --quarter-limit "${POWER_QUARTER_LIMIT:-0.40}"
