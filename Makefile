@@ -110,13 +110,19 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
 # Fill, stream and hand-off views
 # The stream needs KLayout's Python module, which the interpreter in PYTHON_EXE carries.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-VIEWS = $(FLOW_DIR)/views
-VIEW_STAGE = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(COMMON) flow/scripts/views.tcl constraints/func.sdc
+VIEWS = $(FLOW_DIR)/handoff
+VIEW_STAGE = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(COMMON) flow/scripts/views.tcl
+MODES = func shift mbist
+CORNERS = ss ff tt
+BUDGET_SCRIPT = /opt/signoff/sdc.tcl
+STA = sta -no_splash -exit -threads $(THREADS)
+HANDOFF_FILES = sennar_drp.gds sennar_drp.lef sennar_drp.v sennar_drp.spef $(MODES:%=sennar_drp_%.sdc) \
+	$(CORNERS:%=sennar_drp_%.lib)
 
-.PHONY: final gds views
+.PHONY: final gds views handoff handoff-compare
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-views: $(VIEWS)/sennar_drp.spef $(VIEWS)/sennar_drp_slow.lib $(VIEWS)/sennar_drp_fast.lib
+views: handoff
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco.odb FORCE
 	@$(STAGE) $@ $< $(COMMON) flow/scripts/final.tcl -- \
@@ -127,19 +133,47 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 		flow/run_tool.sh $(FLOW_DIR)/gds.log $(KLAYOUT_PYTHON) flow/scripts/gds.py \
 		--def $(FLOW_DIR)/final.def --flow-vars $(FLOW_DIR)/flow_vars.tcl --top sennar_drp --out $@
 
-# Abstract, netlist, parasitics and constraints in one session, then one Liberty model a corner
+# Hand-off folder, one tool session at a time
+# The prerequisites run in this order even under make -j, because every view session loads the whole layout.
+.NOTPARALLEL: handoff
+handoff: $(FLOW_DIR)/final.gds $(VIEWS)/sennar_drp.spef \
+		$(foreach mode,$(MODES),$(VIEWS)/sennar_drp_$(mode).sdc $(FLOW_DIR)/handoff_$(mode)_readback.log) \
+		$(CORNERS:%=$(VIEWS)/sennar_drp_%.lib)
+	cp $(FLOW_DIR)/final.gds $(VIEWS)/sennar_drp.gds
+	$(PYTHON) scripts/check_abstract.py $(VIEWS)/sennar_drp.lef
+	cd $(VIEWS) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(VIEWS), listed in SHA256SUMS"
+
+# Abstract, netlist and parasitics
 $(VIEWS)/sennar_drp.spef: $(FLOW_DIR)/final.odb FORCE
-	@$(STAGE) $@ $(VIEW_STAGE) -- \
-		env VIEW=abstract flow/run_tool.sh $(FLOW_DIR)/views_abstract.log $(OPENROAD) flow/scripts/views.tcl
+	@$(STAGE) $@ $(VIEW_STAGE) flow/scripts/bumps.tcl -- \
+		env VIEW=abstract flow/run_tool.sh $(FLOW_DIR)/handoff_abstract.log $(OPENROAD) flow/scripts/views.tcl
 
-$(VIEWS)/sennar_drp_slow.lib: $(VIEWS)/sennar_drp.spef FORCE
-	@$(STAGE) $@ $< $(VIEW_STAGE) -- \
-		env VIEW=slow flow/run_tool.sh $(FLOW_DIR)/views_slow.log $(OPENROAD) flow/scripts/views.tcl
+# Standalone constraints of each mode, then read back in a timer without the flow
+$(VIEWS)/sennar_drp_%.sdc: $(VIEWS)/sennar_drp.spef constraints/%.sdc FORCE
+	@$(STAGE) $@ $< constraints/$*.sdc $(BUDGET_SCRIPT) $(VIEW_STAGE) -- \
+		env VIEW=constraints MODE=$* flow/run_tool.sh $(FLOW_DIR)/handoff_$*.log $(OPENROAD) flow/scripts/views.tcl
 
-# The fast session compares its arcs with the slow model's
-$(VIEWS)/sennar_drp_fast.lib: $(VIEWS)/sennar_drp.spef $(VIEWS)/sennar_drp_slow.lib FORCE
-	@$(STAGE) $@ $< $(VIEWS)/sennar_drp_slow.lib $(VIEW_STAGE) -- \
-		env VIEW=fast flow/run_tool.sh $(FLOW_DIR)/views_fast.log $(OPENROAD) flow/scripts/views.tcl
+$(FLOW_DIR)/handoff_%_readback.log: $(VIEWS)/sennar_drp_%.sdc FORCE
+	@$(STAGE) $@ $< $(VIEWS)/sennar_drp.v $(VIEWS)/sennar_drp.spef $(FLOW_DIR)/handoff_$*.slack \
+		$(FLOW_DIR)/flow_vars.tcl flow/scripts/check_sdc.tcl -- \
+		env MODE=$* flow/run_tool.sh $@ $(STA) flow/scripts/check_sdc.tcl
+
+# Liberty models, one corner a session, from the functional constraints
+# Each later corner compares its clock arcs with the models written before it.
+$(VIEWS)/sennar_drp_%.lib: $(VIEWS)/sennar_drp.spef $(VIEWS)/sennar_drp_func.sdc FORCE
+	@$(STAGE) $@ $< $(VIEWS)/sennar_drp_func.sdc $(VIEW_STAGE) -- \
+		env VIEW=$* flow/run_tool.sh $(FLOW_DIR)/handoff_$*.log $(OPENROAD) flow/scripts/views.tcl
+
+$(VIEWS)/sennar_drp_ff.lib: $(VIEWS)/sennar_drp_ss.lib
+$(VIEWS)/sennar_drp_tt.lib: $(VIEWS)/sennar_drp_ss.lib $(VIEWS)/sennar_drp_ff.lib
+
+# Liberty models against the flat netlist, at the slow and fast corners
+handoff-compare: handoff
+	for corner in ss ff; do \
+		CORNER=$$corner $(STA) scripts/compare_model.tcl > $(FLOW_DIR)/compare_$$corner.txt; \
+		status=$$?; cat $(FLOW_DIR)/compare_$$corner.txt; [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Floorplan and scan targets on the stitched database
 check: $(FLOW_DIR)/5_stitch.odb
@@ -181,7 +215,8 @@ ci: model-check
 	$(MAKE) --no-print-directory reset-x check-cells early
 
 # Whole flow to GDS and the hand-off views
-.PHONY: flow signoff scan-shift power-ratio own-checks reset-x-final check-final check-cells-final power-sources-check
+.PHONY: flow signoff scan-shift power-ratio own-checks reset-x-final check-final check-cells-final power-sources-check \
+	clock-report instance-count maps ir-maps
 
 flow: ci-flow stitch cts route eco final gds views
 
@@ -193,7 +228,36 @@ signoff: flow
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: reset-x-final check-final check-cells-final power-sources-check scan-shift power-ratio
+own-checks: reset-x-final check-final check-cells-final power-sources-check scan-shift power-ratio clock-report \
+	instance-count
+
+# Clock tree insertion, skew and slew at each corner, each in a session of its own
+clock-report: final $(VIEWS)/sennar_drp.spef
+	@mkdir -p build/clock
+	@status=0; for corner in slow typical fast; do \
+		DATABASE=$(FLOW_DIR)/final.odb SPEF=$(VIEWS)/sennar_drp.spef CORNER=$$corner \
+			$(OPENROAD) scripts/clock_report.tcl > build/clock/$$corner.log 2>&1 || status=1; \
+		grep -E "^(clock_report|ok|MISS)" build/clock/$$corner.log; \
+	done; exit $$status
+
+# Instances of each stage by the step that added them
+instance-count: final
+	NETLIST=$(FLOW_DIR)/1_synth.v \
+		DATABASES="$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.odb" \
+		$(OPENROAD) scripts/count_instances.tcl
+
+# Placement density and global-route usage of the bank row, as pictures
+BANK_ROW_WINDOW = 45,28,280,81
+maps: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/6_cts.odb
+	PLACED=$(FLOW_DIR)/5_place.odb ROUTE_FROM=$(FLOW_DIR)/6_cts.odb OUT=build/maps $(OPENROAD) scripts/density_maps.tcl
+	klayout -zz -r scripts/density_image.py -rd grid=build/maps/density.csv -rd kind=density \
+		-rd macros=build/maps/macros.csv -rd image=build/maps/bankrow_density.png -rd window=$(BANK_ROW_WINDOW)
+	klayout -zz -r scripts/density_image.py -rd grid=build/maps/congestion.csv -rd kind=congestion \
+		-rd macros=build/maps/macros_route.csv -rd image=build/maps/bankrow_congestion.png -rd window=$(BANK_ROW_WINDOW)
+
+# Static drop maps from sign-off's ir results
+ir-maps:
+	$(PYTHON) scripts/ir_maps.py build/signoff/full/ir build/ir_maps
 
 # Standard-cell power at idle and quarter load against full load
 power-ratio: final $(VIEWS)/sennar_drp.spef
