@@ -64,6 +64,25 @@ foreach inst [$block getInsts] {
     [expr {[llength $cells] - 1}] [expr {$centre_x / double($units)}] [expr {$y / double($units)}] $sinks]
   lappend coarse_gates $inst
 }
+
+# Size the clock gates by load
+# An ICGx1 coarse gate gave 92 ps and a 127 ps slew into its tree's first buffer at the slow corner. Coarse
+# gates become ICGx4 and fine gates with more than 24 sinks ICGx2, which took about 60 ps off the insertion.
+set sized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx1_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> flavour]} continue
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$inst in $coarse_gates} {
+    set size x4
+  } elseif {$loads > 25} {
+    set size x2
+  } else {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$flavour]
+  incr sized
+}
+puts "clock tree: $sized clock gates upsized"
 detailed_placement
 
 # Take the SRAM clock pins off their nets
@@ -169,7 +188,35 @@ foreach {iterm net_name} $macro_clocks {
   $iterm connect [dict get $macro_nets $key]
 }
 
-# Legalize the tree buffers
+# Feed each coarse gate from the net above its leaf buffer
+# Every gated register sits behind a coarse gate, so this level sets the insertion of most of the tree. The
+# leaf buffer ahead of each gate cost about 50 ps, more than the extra wire from the net above it.
+foreach inst $coarse_gates {
+  set clock_iterm [$inst findITerm CLK]
+  set leaf_driver [[[$clock_iterm getNet] getFirstOutput] getInst]
+  if {[[$leaf_driver getMaster] getName] ni $clock_buffers} continue
+  $clock_iterm connect [[$leaf_driver findITerm A] getNet]
+  puts "clock tree: [$inst getName] fed from above [$leaf_driver getName]"
+}
+
+# Take out the builder's delay buffers
+# The builder pads the ungated registers and the shallow gated branches with chains of delay buffers from its
+# own delay model, which left 162 to 186 ps of skew. The chains are removed here and the tree is balanced on
+# the timer's arrivals below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "clock tree: $removed delay buffers of the builder removed"
 detailed_placement
 
 # Read the constraints again on the built tree
@@ -178,13 +225,144 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $project_root/constraints/flow.sdc
 set_propagated_clock [all_clocks]
+
+# Output pin of a cell on a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock nets one cell below a net
+proc child_nets {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    set output [net_driver_of_inst $inst]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend children [$output getNet]
+    }
+  }
+  return $children
+}
+proc net_driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Slow-corner arrivals of the sinks on a net and below it
+proc sink_arrivals {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [dict exists $::sink_arrival $iterm]} {
+      lappend times [dict get $::sink_arrival $iterm]
+    }
+  }
+  foreach child [child_nets $net] {
+    lappend times {*}[sink_arrivals $child]
+  }
+  return $times
+}
+
+# Put a chain of delay buffers between a net's driver and the given loads
+proc insert_delay {net loads count} {
+  set block [ord::get_db_block]
+  lassign [[[net_driver $net] getInst] getLocation] x y
+  set source $net
+  for {set i 0} {$i < $count} {incr i} {
+    set index $::delay_index
+    incr ::delay_index
+    set buffer [odb::dbInst_create $block $::delay_master clkdelay_$index]
+    set target [odb::dbNet_create $block clknet_delay_$index]
+    $target setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $target
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $target
+  }
+  foreach iterm $loads {
+    $iterm connect $source
+  }
+}
+
+# Delay a branch that ends early, then look at the branches below it
+# A net whose latest sink is a whole buffer delay or more ahead of the target gets a chain of buffers ahead of
+# all its loads. Sinks hung on a net beside deeper branches get a chain of their own.
+proc balance_net {net shift} {
+  set times [sink_arrivals $net]
+  if {![llength $times]} return
+  set late [expr {[tcl::mathfunc::max {*}$times] + $shift}]
+  set count [expr {int(floor(($::balance_target - $late) / $::delay_step))}]
+  set loads {}
+  set sinks {}
+  set sink_times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+    if {[dict exists $::sink_arrival $iterm]} {
+      lappend sinks $iterm
+      lappend sink_times [dict get $::sink_arrival $iterm]
+    }
+  }
+  if {$count > 0} {
+    insert_delay $net $loads $count
+    set shift [expr {$shift + $count * $::delay_step}]
+    incr ::delays_added $count
+  }
+  set children [child_nets [expr {$count > 0 ? [[lindex $loads 0] getNet] : $net}]]
+  if {[llength $children] && [llength $sinks]} {
+    set sinks_late [expr {[tcl::mathfunc::max {*}$sink_times] + $shift}]
+    set sink_count [expr {int(floor(($::balance_target - $sinks_late) / $::delay_step))}]
+    if {$sink_count > 0} {
+      insert_delay [[lindex $sinks 0] getNet] $sinks $sink_count
+      incr ::delays_added $sink_count
+    }
+  }
+  foreach child $children {
+    balance_net $child $shift
+  }
+}
+
+# Balance the tree on the timer's arrivals
+# Every register and SRAM clock pin counts. A BUFx12 driving the next one adds about 24 ps at the slow corner,
+# so each branch is delayed in whole buffers up to the latest arrival, and a second pass mends what the first
+# one misjudged.
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_step 24e-12
+set delay_index 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set sink_arrival {}
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set sink_arrival [sta::sta_to_db_pin $pin] [dict get $corners slow]
+    lappend times [dict get $corners slow]
+  }
+  set balance_target [tcl::mathfunc::max {*}$times]
+  set delays_added 0
+  foreach child [child_nets [$block findNet clk]] {
+    balance_net $child 0.0
+  }
+  detailed_placement
+  puts [format "clock tree: balance pass %d, %d sinks, %.1f to %.1f ps before, %d delay buffers added" $pass \
+    [llength $times] [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] [sta::time_sta_ui $balance_target] \
+    $delays_added]
+  if {!$delays_added} break
+}
 estimate_parasitics -placement
 
-# Pull late port registers up one level
-# Sign-off holds each register on a port path to within 5% of the period (46.9 ps) of the mean clock arrival
-# at the registers. A port register on a deep branch, such as the AXI reset flop on the ungated register tree,
-# came 53 ps after the mean, so one more than 35 ps late at either corner moves to the net above its leaf.
-set port_late_limit 35e-12
+# Report the port registers against the mean arrival
+# Sign-off holds each register on a port path within 5% of the period (46.9 ps) of the mean at every corner.
 set data_ports [get_ports {m_axi_* rgn_* pool_*}]
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
 set means {}
@@ -196,25 +374,19 @@ dict for {pin corners} $latencies {
 dict for {corner times} $means {
   dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+set port_worst 0.0
+set port_registers 0
 foreach register [lsort -unique [concat [get_fanout -from $data_ports -flat -endpoints_only -only_cells] \
   [get_fanin -to $data_ports -flat -startpoints_only -only_cells]]] {
-  set inst [$block findInst [get_full_name $register]]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
-  set clock_iterm [$inst findITerm CLK]
-  set pin [sta::find_pin [$inst getName]/CLK]
-  if {![dict exists $latencies $pin]} continue
-  set late 0.0
+  set pin [sta::find_pin [get_full_name $register]/CLK]
+  if {$pin eq "" || ![dict exists $latencies $pin]} continue
+  incr port_registers
   dict for {corner time} [dict get $latencies $pin] {
-    set late [expr {max($late, $time - [dict get $means $corner])}]
+    set port_worst [expr {max($port_worst, abs($time - [dict get $means $corner]))}]
   }
-  if {$late <= $port_late_limit} continue
-  set leaf_driver [[[$clock_iterm getNet] getFirstOutput] getInst]
-  if {[[$leaf_driver getMaster] getName] ni $clock_buffers} continue
-  $clock_iterm connect [[$leaf_driver findITerm A] getNet]
-  puts [format "clock tree: port register %s %.1f ps late, moved above %s" [$inst getName] \
-    [sta::time_sta_ui $late] [$leaf_driver getName]]
 }
-estimate_parasitics -placement
+puts [format "clock tree: %d port registers, at most %.1f ps from the mean" $port_registers \
+  [sta::time_sta_ui $port_worst]]
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup -setup_margin 10 -max_passes 200
@@ -264,7 +436,7 @@ set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
 set buffers 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $clock_buffers && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+  if {[[$inst getMaster] getName] in $clock_buffers && [regexp {^(clkbuf|clkdelay)_} [$inst getName]]} {
     incr buffers
   }
 }

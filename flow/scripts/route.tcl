@@ -48,17 +48,16 @@ route_globally -congestion_iterations 100
 report_global_slack routed
 
 # Repair on the global routes, then route the changed nets again
-# Setup read about 90 ps worse here than after the tree, mostly on BIST and write-data paths into the banks
-# that carry hold buffers. The setup margin covers most of the gap to the extracted wires, which two routed
-# runs put at 25 to 30 ps, because the ECO after routing only swaps threshold flavours. The hold gap was 23 to
-# 42 ps, but hold margins of 45 and 25 ps left the repair on 10,900 and 8,062 endpoints with no result after
-# 40 and 26 minutes. At 10 ps it fixed 661 endpoints with 87 buffers, and sign-off then read -11.8 ps, so hold
-# keeps a 15 ps margin. The extracted wires also raised
-# slews by up to 35% over these estimates, and 102 pins then broke the 320 ps limit, so slew and capacitance
-# are repaired with a margin.
+# On the routed database of the previous tree, the extracted wires read 13% less capacitance and 18% less
+# resistance than these estimates, and each register's clock arrival moved by up to 15 ps at the fast corner
+# and 30 ps at the slow one, so single hold endpoints lost up to 30 ps (runs/r13_clock_tree.rst). Setup came
+# out 13 ps better than estimated on the worst paths, but a few paths lost 10 ps. Both margins are therefore
+# 20 ps, and the ECO stage mends hold on the extracted wires. The extracted wires also raised slews by up to
+# 35% over these estimates, and 102 pins then broke the 320 ps limit, so slew and capacitance are repaired
+# with a margin.
 repair_design -slew_margin 25 -cap_margin 15
-repair_timing -setup -setup_margin 25 -max_passes 200
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 20 -max_passes 200
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
