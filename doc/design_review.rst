@@ -41,7 +41,8 @@ First review
      - high
      - 16 um channels between mirrored banks, no input register at the banks, output registers
        may sit south of the pair.
-     - Placement density and global-route congestion maps of the bank row in runs/.
+     - Placement density and global-route usage maps of the bank row
+       (runs/r15_bank_row.rst): no overflow, one gcell at full use.
    * - 4
      - A reset with bursts outstanding leaves old beats in the fabric, and the first new burst
        receives them, so every later tile lands one tile late.
