@@ -48,7 +48,7 @@ do-synth:
 	rm -rf $(ORFS_WORK) $(FLOW_DIR)/1_synth.v
 	$(ORFS) synth > $(FLOW_DIR)/synth.log 2>&1 || (tail -30 $(FLOW_DIR)/synth.log; false)
 	$(ORFS) vars > /dev/null
-	grep -v "^export FLOW_HOME" $(ORFS_WORK)/objects/$(ORFS_OUT)/vars.tcl > $(FLOW_DIR)/flow_vars.tcl
+	grep -v -e "^export FLOW_HOME" -e "env(THREADS)" $(ORFS_WORK)/objects/$(ORFS_OUT)/vars.tcl > $(FLOW_DIR)/flow_vars.tcl
 	cp $(ORFS_WORK)/reports/$(ORFS_OUT)/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
 	$(PYTHON) flow/scripts/synth_summary.py $(FLOW_DIR)/synth_stat.txt | tee $(FLOW_DIR)/synth_summary.txt
 	cp $(ORFS_WORK)/results/$(ORFS_OUT)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
@@ -104,7 +104,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 eco: $(FLOW_DIR)/8_eco.odb
 
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
-	@$(STAGE) $@ $< $(COMMON) flow/scripts/eco.tcl constraints/flow.sdc -- \
+	@$(STAGE) $@ $< $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl constraints/flow.sdc -- \
 		flow/run_tool.sh $(FLOW_DIR)/eco.log $(OPENROAD) flow/scripts/eco.tcl
 
 # Fill, stream and hand-off views

@@ -63,7 +63,7 @@ proc instance_class {name master type} {
       return ""
     }
   }
-  if {[regexp {^(clkbuf_|delaybuf_|clkload)} $name] && $buffer} {
+  if {[regexp {^(clkbuf_|clkdelay_|clkslew_|delaybuf_|clkload)} $name] && $buffer} {
     return "clock tree"
   }
   if {[regexp {^hold[0-9]+$} $name] && $buffer} {
@@ -72,7 +72,7 @@ proc instance_class {name master type} {
   if {[regexp {^(input|output)[0-9]+$} $name] && $buffer} {
     return "port buffer"
   }
-  if {[regexp {^(place|wire|load_slew|rebuffer|split)[0-9]*$} $name] && $buffer} {
+  if {[regexp {^(place|wire|max_length|load_slew|rebuffer|split)[0-9]*$} $name] && $buffer} {
     return "repair: buffer"
   }
   if {[regexp {^clone[0-9]+$} $name]} {

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 load_stage $flow_dir/7_route.odb
 set_parasitics
 set ::clock_tree_built 1
@@ -14,93 +15,452 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/7_route.spef
 }
 
-# Report slack on the extracted wires
+# Report slack at each corner
 proc report_slack {step} {
-  puts [format "eco: %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $step \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s at %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $step $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
 }
 report_slack routed
 
-# Note each cell's master, place and nets
-proc cell_state {inst} {
-  set nets {}
+# Note each cell's master, place and pins
+proc cell_pins {inst} {
+  set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend nets [$net getName]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
     }
   }
-  return [list [$inst getLocation] [$inst getOrient] $nets]
+  return $pins
 }
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [cell_state $inst]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [cell_pins $inst]]
 }
 
+# Note each net's global routes
+# The incremental global router takes the wires off the nets that it routes again. A net that kept its old wires
+# inside new guides would break the detailed router's connectivity check, so the guides of every net are
+# compared afterwards and any net whose guides changed loses its wires too.
+proc net_guides {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $boxes
+}
+set guides_before {}
+foreach net [$block getNets] {
+  dict set guides_before [$net getName] [net_guides $net]
+}
+
+# Margins on the estimated wires
+# The nets that the repair changes are timed on their global routes until they are extracted again, and those
+# estimates run slow on short nets. With 4 ps margins a split net read 9.3 fF against 5.1 fF extracted, and the
+# 204 repaired endpoints lost up to 14.5 ps of hold and 9.7 ps of setup from estimate to extraction. An endpoint
+# that the estimates alone lift over the hold margin keeps its old slack, so the margins cover those moves. The
+# SDC uncertainties are the ones sign-off applies and need no share.
+set setup_margin 10.0
+set hold_margin 15.0
+
 # Repair setup by threshold flavour alone
-# The flavours of a cell share one layout but for the implant, so a swap leaves every wire and pin in place and
-# the extracted wires stay valid. A repair that added buffers and routed them again stopped the detailed router
-# on broken connectivity (checkConnectivity) in two runs, and repair_timing restricted to its vt_swap move
-# crashed (signal 11), so the cells of each failing setup path are swapped to SLVT here, a few passes over.
+# The flavours of a cell share one layout but for the implant, so a swap leaves every wire and pin in place.
+# The cells are collected before the first swap, because a path's points are gone once a cell on it is
+# replaced.
+set swaps 0
 for {set pass 1} {$pass <= 5} {incr pass} {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max 0.0]
+    -slack_max $setup_margin]
   if {![llength $paths]} break
-  set swapped_now 0
+  set candidates {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} continue
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+      if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
       set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-      if {![llength $faster]} continue
-      replace_cell [$pin instance] [lindex $faster 0]
-      incr swapped_now
+      if {[llength $faster]} {
+        dict set candidates [$inst getName] [list [$pin instance] [lindex $faster 0]]
+      }
     }
   }
-  puts "eco: pass $pass, [llength $paths] failing endpoints, $swapped_now cells swapped to SLVT"
-  if {!$swapped_now} break
+  dict for {name swap} $candidates {
+    replace_cell {*}$swap
+  }
+  incr swaps [dict size $candidates]
+  puts "eco: pass $pass, [llength $paths] setup endpoints under $setup_margin ps, [dict size $candidates] cells swapped to SLVT"
+  if {![dict size $candidates]} break
+}
+report_slack swapped
+
+# Route changes from here on incrementally
+global_route -start_incremental
+
+# Split the clock leaves that break the clock slew limit
+# Sign-off holds register clock pins to 60 ps at the typical corner. The slew on a long leaf comes from its wire
+# and read 80.6 ps at the slow corner where sign-off read 76.9 ps at the typical one, so leaves over 60 ps at
+# the slow corner are split.
+set split_of {}
+foreach split [split_slow_clock_leaves 60.0] {
+  lassign $split copy original
+  dict set split_of [[[$copy findITerm Y] getNet] getName] $original
 }
 
-# Refuse any change but a flavour swap
-set swaps 0
+# Note the endpoints near the hold margin
+# A hold buffer takes load off its driver and so speeds up the other branches, which can leave endpoints short
+# that were clear of the margin at first. Every endpoint under twice the margin is noted for the check below.
+set hold_ends {}
+set hold_near {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max [expr {2 * $hold_margin}]] {
+  set pin [get_property $path endpoint]
+  dict set hold_near [get_full_name $pin] $pin
+  if {[get_property $path slack] < $hold_margin} {
+    dict set hold_ends [get_full_name $pin] $pin
+  }
+}
+puts "eco: [dict size $hold_ends] endpoints under the $hold_margin ps hold margin at either corner,\
+  [dict size $hold_near] under twice the margin"
+
+# Repair hold with buffers at both corners
+# The incremental global router times the nets that the repair changes, while every other net keeps its
+# extracted wires.
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# Mend the endpoints that the repair left
+# repair_timing can stop a few endpoints short of the margin (RSZ-0064). Each gets one more buffer in front of
+# it, sized down through the flavours until the endpoint keeps its setup margin, or taken out again.
+set hold_buffers {}
+foreach flavour {R L SL} {
+  lappend hold_buffers [lindex [get_lib_cells */BUFx2_ASAP7_75t_$flavour] 0]
+}
+set mended 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    dict set short [get_full_name $pin] $pin
+  }
+  if {![dict size $short]} break
+  set mended_now 0
+  dict for {name pin} $short {
+    dict set hold_ends $name $pin
+    dict set hold_near $name $pin
+    insert_buffer -buffer_cell [lindex $hold_buffers 0] -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    foreach cell [lrange $hold_buffers 1 end] {
+      if {[get_property $pin slack_max] >= $setup_margin} break
+      replace_cell $buffer $cell
+    }
+    if {[get_property $pin slack_max] < $setup_margin} {
+      remove_buffers $buffer
+      continue
+    }
+    incr mended
+    incr mended_now
+  }
+  puts "eco: mend pass $pass, [dict size $short] endpoints short of the hold margin, $mended_now buffers added"
+  if {!$mended_now} break
+}
+report_slack repaired
+
+# Note the estimated slack of the repaired endpoints
+set estimated {}
+dict for {name pin} $hold_ends {
+  dict set estimated $name [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# Legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Refuse any change but flavour swaps and hold buffers
+set dont_use {}
+foreach cell [get_lib_cells $::dont_use_cells] {
+  dict set dont_use [get_name $cell] 1
+}
 set errors 0
+set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    puts "eco: new cell $name"
-    incr errors
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name] && [string match clkslew_* $name]} {
+    if {![string match BUF* $master]} {
+      puts "eco: clock leaf copy $name is a $master"
+      incr errors
+    }
     continue
   }
-  lassign [dict get $before $name] master state
-  set now [[$inst getMaster] getName]
-  if {$state ne [cell_state $inst]} {
-    puts "eco: $name moved or reconnected"
+  if {![dict exists $before $name]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer] || [dict exists $dont_use $master]} {
+      puts "eco: new cell $name is a $master, not a buffer that the flow may use"
+      incr errors
+    }
+    dict set added $name $inst
+    continue
+  }
+  lassign [dict get $before $name] old_master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    puts "eco: $name moved"
     incr errors
   }
-  if {$now eq $master} continue
-  if {[regsub {_ASAP7_75t_(L|R|SL)$} $now ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master ""]} {
-    puts "eco: $name changed from $master to $now"
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $master ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $old_master ""]} {
+    puts "eco: $name changed from $old_master to $master"
     incr errors
   }
-  incr swaps
 }
-if {[llength [$block getInsts]] != [dict size $before]} {
-  puts "eco: [expr {[dict size $before] - [llength [$block getInsts]]}] cells removed"
+set splits [llength [dict keys $split_of clknet_slew_*]]
+set removed [expr {[dict size $before] + [dict size $added] + $splits - [llength [$block getInsts]]}]
+if {$removed} {
+  puts "eco: $removed cells removed"
   incr errors
 }
-if {$errors} {
-  error "the ECO changed $errors cells beyond a flavour swap"
-}
-puts "eco: $swaps cells swapped to another threshold flavour"
 
-# Report timing on the unchanged wires
+# Trace each old pin back through the new buffers to the net that drives it
+proc source_net {net added} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![dict exists $added [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set sources {}
+set net_map {}
+dict for {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set old_pins [lindex $state 3]
+  foreach {term net} $old_pins {
+    set now [[$inst findITerm $term] getNet]
+    if {$now eq "NULL"} {
+      set source ""
+    } elseif {[dict exists $sources [$now getName]]} {
+      set source [dict get $sources [$now getName]]
+    } else {
+      set source [[source_net $now $added] getName]
+      if {[dict exists $split_of $source] && [string match clknet_slew_* $source]} {
+        set source [dict get $split_of $source]
+      }
+      dict set sources [$now getName] $source
+    }
+    if {[dict exists $net_map $net] && [dict get $net_map $net] ne $source} {
+      puts "eco: the pins of net $net now hang on [dict get $net_map $net] and $source"
+      incr errors
+    }
+    dict set net_map $net $source
+  }
+  if {[llength $old_pins] != [llength [cell_pins $inst]]} {
+    puts "eco: $name has other pins connected"
+    incr errors
+  }
+}
+set mapped [dict values $net_map]
+if {[llength [lsort -unique $mapped]] != [llength $mapped]} {
+  puts "eco: [expr {[llength $mapped] - [llength [lsort -unique $mapped]]}] nets merged into others"
+  incr errors
+}
+
+# Refuse a buffer off the hold paths
+dict for {name inst} $added {
+  set hits 0
+  foreach path [find_timing_paths -path_delay min -through [get_pins $name/A] -group_path_count 200 \
+    -endpoint_path_count 1] {
+    if {[dict exists $hold_near [get_full_name [get_property $path endpoint]]]} {
+      incr hits
+    }
+  }
+  if {!$hits} {
+    puts "eco: buffer $name reaches no endpoint that was near the hold margin"
+    incr errors
+  }
+}
+if {$errors} {
+  error "the ECO made $errors changes beyond flavour swaps and hold buffers"
+}
+puts "eco: $swaps cells swapped to SLVT, [dict size $added] hold buffers added, $splits clock leaves split"
+
+# Find the nets whose pins changed
+proc net_pins {states} {
+  set pins {}
+  dict for {name state} $states {
+    foreach {term net} [lindex $state 3] {
+      dict lappend pins $net $name/$term
+    }
+  }
+  return $pins
+}
+set after {}
+foreach inst [$block getInsts] {
+  dict set after [$inst getName] [list {} {} {} [cell_pins $inst]]
+}
+set pins_before [net_pins $before]
+set pins_after [net_pins $after]
+set changed {}
+dict for {net pins} $pins_after {
+  if {![dict exists $pins_before $net] || [lsort [dict get $pins_before $net]] ne [lsort $pins]} {
+    dict set changed $net 1
+  }
+}
+set reconnected [dict size $changed]
+
+# Route the changed nets globally and find every net whose guides moved
+global_route -end_incremental
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne [net_guides $net]} {
+    dict set changed $name 1
+  }
+}
+
+# Take the wires off the changed nets
+proc strip_wires {names} {
+  set block [ord::get_db_block]
+  set stripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  return $stripped
+}
+set stripped [strip_wires [dict keys $changed]]
+puts "eco: $reconnected nets reconnected, [expr {[dict size $changed] - $reconnected}] more with new guides,\
+  $stripped wires left to strip"
+
+# Route in detail, once more after stripping the nets the router names
+# The router prints the nets whose connectivity broke only on standard output, so they are read back from the
+# log there.
+set drc_report $flow_dir/eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  set route_log ""
+  set failed [catch {tee -variable route_log \
+    [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]
+  set named {}
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set drc [read $channel]
+    close $channel
+    set violations [regexp -all -line {^\s*violation type} $drc]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $drc] {
+      foreach source $sources {
+        lappend named [regsub {^net:} $source ""]
+      }
+    }
+  }
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst ne "NULL" && [$inst findITerm [string range $pin [expr {$split + 1}] end]] ne "NULL"} {
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net ne "NULL"} {
+        lappend named [$net getName]
+      }
+    }
+  }
+  if {$failed && [string match *checkConnectivity* $message] \
+    && ![catch {file readlink /proc/self/fd/1} log_file] && [file isfile $log_file]} {
+    set channel [open $log_file]
+    foreach {line net} [regexp -all -inline -line {checkConnectivity break, net (\S+)} [read $channel]] {
+      lappend named $net
+    }
+    close $channel
+  }
+  set antennas -1
+  if {!$failed} {
+    set antenna_log ""
+    tee -variable antenna_log {check_antennas -verbose}
+    if {![regexp {Found (\d+) net violations} $antenna_log -> antennas]} {
+      error "check_antennas gave no count"
+    }
+    foreach {line net} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $antenna_log] {
+      lappend named $net
+    }
+  }
+  if {!$failed && !$violations && !$antennas} break
+  set named [lsort -unique $named]
+  puts "eco: detailed route attempt $attempt: [expr {$failed ? "stopped: $message, " : ""}]$violations DRC\
+    violations, $antennas antenna nets, [llength $named] nets named"
+  if {$attempt == 2 || ![llength $named]} {
+    error "the ECO's detailed route left violations or broken connectivity"
+  }
+  puts "eco: [strip_wires $named] named nets lose their wires"
+}
+if {![design_is_routed -verbose]} {
+  error "the ECO left nets without wires"
+}
+puts "eco: detailed route attempt $attempt, 0 DRC violations, 0 antenna nets"
+save_stage 8_eco
+
+# Report timing on the extracted wires
+# The database is written before extraction, because extract_parasitics drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/8_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/8_eco.spef
+}
+report_slack extracted
+
+# Write the timing report
 set report $flow_dir/eco_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_slack repaired
-save_stage 8_eco
+
+# Compare the repaired endpoints with their estimates
+set rows {}
+dict for {name figures} $estimated {
+  set pin [dict get $hold_ends $name]
+  lassign $figures hold setup
+  set hold_now [get_property $pin slack_min]
+  set setup_now [get_property $pin slack_max]
+  lappend rows [list $name $hold $hold_now [expr {$hold_now - $hold}] $setup $setup_now [expr {$setup_now - $setup}]]
+}
+set rows [lsort -real -index 3 $rows]
+set channel [open $report a]
+puts $channel "\nEndpoints repaired for hold, slack in ps on estimated and on extracted wires\n"
+puts $channel [format "%-64s %9s %9s %7s %9s %9s %7s" endpoint hold_est hold_ext move setup_est setup_ext move]
+foreach row $rows {
+  puts $channel [format "%-64s %9.1f %9.1f %7.1f %9.1f %9.1f %7.1f" {*}$row]
+}
+close $channel
+if {[llength $rows]} {
+  set setup_moves [lsort -real [lmap row $rows {lindex $row 6}]]
+  puts [format "eco: %d repaired endpoints, extracted minus estimated slack: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+    [llength $rows] [lindex $rows 0 3] [lindex $rows end 3] [lindex $setup_moves 0] [lindex $setup_moves end]]
+}
