@@ -12,3 +12,4 @@ ASAP7 block at 1.066 GHz.
    units
    integration
    design_review
+   release

@@ -117,7 +117,27 @@ routed have no overflow or DRC figure.
      - router 0
      - not measured
      - r12_power_grid
+   * - balanced tree, 4:1 outline, routed ECO, build/c4 (r13, r16), first sign-off
+     - GDS and sign-off
+     - +2.6 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers
+     - 8,567.8 (sign-off)
+     - r16_closure
+   * - same, ECO with clock leaf split (r16), second sign-off: SIGNOFF PASS
+     - GDS and sign-off
+     - +13.5 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers
+     - 8,572.7 (sign-off)
+     - r16_closure
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
-r09_rtl_freeze (RTL freeze and the outline).
+r09_rtl_freeze (RTL freeze and the outline), r13_clock_tree (the balanced tree), r14_parasitic_correlation
+(global-route estimate against extraction), r15_bank_row (bank-row density and usage pictures),
+r17_handoff (hand-off views and the timing models against flat timing).

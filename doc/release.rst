@@ -1,0 +1,98 @@
+Release 1.0
+===========
+
+Release 1.0 of `sennar_drp` is the hardened block at the commit that this file is part of: the
+RTL, the testbench, the constraints of the three modes, the flow scripts that rebuild the routed
+database, and the hand-off that `make handoff` builds from it. The routed database and the hand-off
+files are not kept in the repository. You rebuild them with `make signoff` and `make handoff`.
+
+Status
+------
+
+The closure run signed off with SIGNOFF PASS (runs/r16_closure.rst). The release run, one
+uninterrupted `make signoff` and `make handoff` from a clean checkout of the release commit
+followed by `signoff run signoff/sennar_drp.toml --release`, has not been run yet. Until it has,
+this is a release candidate.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL, one module per file, top `sennar_drp`
+     - `rtl/`
+   * - self-checking testbench with 12 runs, reference model and cases
+     - `tb/`, `model/`, `tests/cases/`
+   * - constraints of the modes func, shift and mbist
+     - `constraints/`
+   * - synthesis, floorplan, scan, power grid, placement, clock tree, routing and ECO stages
+     - `flow/`, `Makefile`
+   * - sign-off configuration, locked limits and the sign-off record
+     - `signoff/`, `runs/signoff.csv`
+   * - specification, interface, unit notes, integration notes and design review
+     - `doc/`
+   * - run table and run records
+     - `runs/`
+   * - GDS, abstract LEF, netlist, SPEF, one SDC a mode, Liberty at SS, TT and FF
+     - `make handoff`, into `build/flow/handoff`
+
+Sign-off figures
+----------------
+
+These figures come from the sign-off of the closure run (r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed
+   * - die
+     - 324.0 x 81.0 um, 4.00:1, 53.04% utilization
+   * - setup slack, SS / TT / FF
+     - +13.5 / +162.8 / +239.7 ps
+   * - hold slack, SS / TT / FF
+     - +24.1 / +18.3 / +9.2 ps
+   * - clock skew and mean arrival at SS
+     - 57.4 ps, 451 ps
+   * - port registers from the mean
+     - at most 23.4 ps
+   * - clock pin slew at TT
+     - 54.9 ps
+   * - static drop, VDD / VSS
+     - 2.20% / 1.92%
+   * - power on the workload at TT
+     - 117.2 mW
+   * - judged deck markers
+     - 0, in 60 of 297 windows
+   * - standard cells without fill, decap and taps
+     - 65,312 in the first pass of r16, before the ECO's 65 cells
+
+Known misses and weaknesses
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - release run not done
+     - the closure run reused the synthesis and ran its stages as separate `make` calls
+   * - latest register about 486 ps after the clock pin at SS, over the project's 450 ps
+     - two gating levels below the root; sign-off does not judge insertion (r13)
+   * - 11,393 hold buffers, 17% of the cells
+     - scan hops between clock branches; chain order by clock leaf not done (r16)
+   * - deck run on 60 of 297 windows
+     - further `--seed` draws not run
+   * - minimum clock-to-output of the timing models 8 to 13 ps later than flat timing at FF
+     - one delay an arc, taken from the late paths (r17)
+   * - SRAM timing and power from typical-only views
+     - the SRAM models have one typical view, so their paths and power are estimates
+   * - mutant 101 survives
+     - changes no output, shown by a lockstep simulation (r05)
+   * - the stuck-bit BIST case covers the offset store only
+     - the other SRAM types are not shown to catch a fault
