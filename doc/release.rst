@@ -69,8 +69,8 @@ These figures come from the sign-off of the closure run (r16).
      - 117.2 mW
    * - judged deck markers
      - 0, in 60 of 297 windows
-   * - standard cells without fill, decap and taps
-     - 65,312 in the first pass of r16, before the ECO's 65 cells
+   * - instances without fill, decap and taps
+     - 65,377
 
 Known misses and weaknesses
 ---------------------------
@@ -82,8 +82,8 @@ Known misses and weaknesses
      - reason
    * - release run not done
      - the closure run reused the synthesis and ran its stages as separate `make` calls
-   * - latest register about 486 ps after the clock pin at SS, over the project's 450 ps
-     - two gating levels below the root; sign-off does not judge insertion (r13)
+   * - latest clock pin 484.7 ps after the clock port at SS, over the project's 450 ps
+     - a coarse gate left behind its leaf buffer and an SRAM clock buffer fed from 70 um away (r13)
    * - 11,393 hold buffers, 17% of the cells
      - scan hops between clock branches; chain order by clock leaf not done (r16)
    * - deck run on 60 of 297 windows
@@ -94,5 +94,7 @@ Known misses and weaknesses
      - the SRAM models have one typical view, so their paths and power are estimates
    * - mutant 101 survives
      - changes no output, shown by a lockstep simulation (r05)
+   * - the partial-sum register files see no write or read in the workload's measured window
+     - shown by the power run's enable table (r17); not yet explained against the specification
    * - the stuck-bit BIST case covers the offset store only
      - the other SRAM types are not shown to catch a fault

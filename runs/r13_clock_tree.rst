@@ -177,3 +177,69 @@ Stage result
 Of the 5,853 hold buffers, 3,694 sit on scan paths (flop output straight to the next flop's scan
 input), where the 5% derates on the unshared part of two branches exceed the clock-to-output delay.
 The chains are stitched by location, not by clock branch.
+
+Routed figures
+--------------
+
+`scripts/clock_report.tcl` (`make clock-report`) on the signed-off database of r16 and its hand-off
+SPEF, one corner a session, over every register and SRAM clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - mean (ps)
+     - skew (ps)
+     - worst clock pin slew (ps)
+   * - SS
+     - 427.2 to 484.7
+     - 451.5
+     - 57.5
+     -
+   * - TT
+     - 312.7 to 365.9
+     - 333.5
+     - 53.2
+     - 54.9
+   * - FF
+     - 249.7 to 298.5
+     - 267.9
+     -  48.8
+     -
+
+Skew, the clock pin slew at TT and the slew on the tree at SS (136.6 ps, against 320 ps) meet the
+project's targets, and sign-off's clocks check passes (skew 57.4 ps, port registers within 23.4 ps of
+the mean). The insertion misses the project's 450 ps at SS by 35 ps, and the script fails on it:
+
+.. code-block:: text
+
+   ok   skew at the slow corner: 57.5 ps, at most 60.0 ps
+   MISS insertion at the slow corner: 484.7 ps, at most 450.0 ps
+   ok   slew on the tree at the slow corner: 136.6 ps, at most 320.0 ps
+   ok   clock pin slew at the typical corner: 54.9 ps, at most 60.0 ps
+
+The latest pin is bank 0's SRAM clock. Its path at SS (late arrival):
+
+.. code-block:: text
+
+     1   12.02   58.31   30.30   30.30 ^ clk (in)
+     2   19.91   27.61   25.34   55.64 ^ wire8024/Y (BUFx12f_ASAP7_75t_SL)
+     2   15.99   28.17   51.37  107.00 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+     3   24.20   36.41   44.86  151.86 ^ clkbuf_1_1_0_clk/Y (BUFx12_ASAP7_75t_L)
+     2   21.02   44.48   58.90  210.76 ^ clkbuf_leaf_1_clk/Y (BUFx8_ASAP7_75t_L)
+     2    4.93   26.93   49.01  259.77 ^ u_clkctrl.u_gate_tilebuf.u_cell/GCLK (ICGx4_ASAP7_75t_R)
+     1    1.35   11.06   28.98  288.75 ^ clkbuf_regs_1_clk/Y (BUFx12_ASAP7_75t_L)
+     2   16.01   27.86   30.50  319.25 ^ clkbuf_0_clk_tilebuf_regs/Y (BUFx12_ASAP7_75t_L)
+     4   18.93   31.62   44.18  363.43 ^ clkbuf_1_0_0_clk_tilebuf_regs/Y (BUFx12_ASAP7_75t_L)
+     8   32.68   39.15   44.92  408.35 ^ clkbuf_3_0_0_clk_tilebuf_regs/Y (BUFx12_ASAP7_75t_L)
+     1   25.18   51.91  104.20  512.55 ^ clkbuf_macro_5/Y (BUFx8_ASAP7_75t_L)
+                 39.23    2.61  515.16 ^ u_tilebuf.g_bank[0].u_bank.u_macro/clk (fakeram_256x64)
+
+Two faults show in it. The tile-buffer coarse gate still sits behind a leaf buffer of the root tree:
+the stage moved its feed above `delaybuf_32_clk`, a delay buffer of the builder, and the balancing
+removed that buffer next, which put the gate back on its leaf. The lanes' gate was moved the same
+way. And bank 0's clock buffer is fed from a tree net 70 um away, so its input slew and its 104 ps
+set the latest arrival, to which the balancing pads every other branch. Lifting the gates after the
+delay buffers are removed, and feeding each SRAM buffer from a net of its own bank's branch, are the
+next changes. The insertion stays open in signoff/pending under the project's key `clock_insertion`.

@@ -506,3 +506,31 @@ within 1 ps but for `m_axi_rvalid` (8.7 ps of setup, 9.1 ps of hold) and `m_axi_
    rst_n to clk                 hold           192.2     192.9     -0.7
    mbist_start to clk           setup         -163.1    -164.0      0.9
    mbist_start to clk           hold           188.0     188.9     -0.9
+
+Drop maps and power reports
+---------------------------
+
+`scripts/ir_maps.py` drew the drop of both rails from sign-off's `ir` results of the closure run
+(`build/signoff/c4b/ir`), with the bumps as white squares and the worst node ringed:
+
+.. code-block:: text
+
+   ir_maps: VDD worst drop 15.424 mV, 2.203% of 0.7 V, at u_psum.g_byte[1].u_ram.u_macro VDD (296.884, 66.912), 139498 nodes, 144 bumps
+   ir_maps: VSS worst drop 13.449 mV, 1.921% of 0.7 V, at u_psum.g_byte[2].u_ram.u_macro VSS (313.924, 66.912), 139498 nodes, 144 bumps
+
+.. image:: ir_vdd.png
+
+.. image:: ir_vss.png
+
+`scripts/power/run.sh` (`make power-ratio`) simulated the final netlist of the closure run on the
+workload, idle and quarter-load benches and timed each window at TT in mode func, as sign-off's
+power check does. Every macro enable is constant low in the idle window.
+
+.. code-block:: text
+
+   idle/full standard-cell power 7.4% (2.024 of 27.170 mW), limit 15%, pass
+   quarter/full standard-cell power 32.5% (8.821 of 27.170 mW), limit 40%, pass
+   POWER PASS
+
+The reports by group (clock network, registers, combinational, macros) are written per window into
+`build/power`. They are not committed here.
