@@ -44,7 +44,7 @@ Drive `clk` at the period of each mode below. Every port is synchronous to the r
      - 938 ps
 
 The clock tree inside the block presents the following insertion delay from the `clk` pin to its
-registers (r16). The arrival of each register is midway between its early and late arrival.
+registers and SRAM clock pins (r16). The arrival of each pin is midway between its early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -57,22 +57,22 @@ registers (r16). The arrival of each register is midway between its early and la
      - port registers, farthest from the mean
    * - SS
      - 0.63 V, 100 C
-     - 578 ps
-     - 507 ps
-     - 687 ps
-     - 67.0 ps
+     - 451 ps
+     - 427 ps
+     - 485 ps
+     - 16.7 ps
    * - TT
      - 0.70 V, 25 C
-     - 419 ps
-     - 368 ps
-     - 523 ps
-     - 46.5 ps
+     - 334 ps
+     - 313 ps
+     - 366 ps
+     - 18.2 ps
    * - FF
      - 0.77 V, 0 C
-     - 330 ps
-     - 290 ps
-     - 431 ps
-     - 39.0 ps
+     - 268 ps
+     - 250 ps
+     - 299 ps
+     - 23.4 ps
 
 Balance the chip's tree as if the `clk` pin were a sink with the mean arrival as its insertion
 delay, so that the clock reaches `clk` that much earlier than the registers on the other side of
