@@ -532,5 +532,36 @@ power check does. Every macro enable is constant low in the idle window.
    quarter/full standard-cell power 32.5% (8.821 of 27.170 mW), limit 40%, pass
    POWER PASS
 
-The reports by group (clock network, registers, combinational, macros) are written per window into
-`build/power`. They are not committed here.
+The reports by group, from `build/power/summary.txt` of that run (macros by their Liberty view,
+without sign-off's 43 mW macro allowance):
+
+.. code-block:: text
+
+   run workload
+     window 41182.0 ns, 43904 cycles of 0.938 ns from cycle 7694, simulation 674 s
+     mW                 internal  switching    leakage      total
+     clock network        5.1003     3.0922     0.0066     8.1992
+     registers            6.6395     0.9031     0.0274     7.5700
+     combinational        5.3657     5.9738     0.0614    11.4009
+     macros              45.8975     0.0000     1.6757    47.5732
+     total               63.0029     9.9691     1.7711    74.7431
+     standard cells      17.1055     9.9691     0.0954    27.1699
+   run idle
+     window 1877.4 ns, 2002 cycles of 0.938 ns from cycle 21, simulation 5 s
+     mW                 internal  switching    leakage      total
+     clock network        0.8429     0.4372     0.0091     1.2891
+     registers            0.6170     0.0000     0.0290     0.6460
+     combinational        0.0000     0.0000     0.0884     0.0884
+     macros               2.8678     0.0000     1.6757     4.5435
+     total                4.3277     0.4372     1.8022     6.5670
+     standard cells       1.4599     0.4372     0.1265     2.0235
+   run quarter
+     window 70596.7 ns, 75263 cycles of 0.938 ns from cycle 1014, simulation 416 s
+     mW                 internal  switching    leakage      total
+     clock network        2.0642     1.1953     0.0079     3.2674
+     registers            2.3388     0.2292     0.0287     2.5967
+     combinational        1.3651     1.5205     0.0710     2.9566
+     macros              15.6813     0.0000     1.6757    17.3570
+     total               21.4496     2.9449     1.7833    26.1777
+     standard cells       5.7682     2.9449     0.1076     8.8207
+
