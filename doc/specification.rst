@@ -474,6 +474,15 @@ tree that held all five gates at the centre of the block was 80 ps longer and mi
 registers of its unit. Each SRAM clock pin is driven by a buffer of its own beside the pin, fed
 from the branch of its unit's registers. Clock wires are estimated on M5 and routed on M4 to M7.
 
+Coarse gates are ICGx4 and fine gates with more than 24 sinks ICGx2, because an ICGx1 at the head
+of a unit's tree took 92 ps. Each coarse gate is fed from the net above its leaf buffer. The tree
+is balanced on the timer's arrivals at every register and SRAM clock pin at the slow corner: a
+branch that ends one buffer delay or more ahead of the latest pin gets a chain of BUFx12 ahead of
+its loads, and the builder's own delay chains are removed first (runs/r13_clock_tree.rst). The
+project holds the tree to 60 ps of skew and 450 ps of insertion at the slow corner and to 60 ps of
+clock pin slew at the typical corner, measured by `scripts/clock_report.tcl`. The insertion of the
+signed-off run misses its target (runs/r13_clock_tree.rst).
+
 The power grid has rails on M1 and M2 along every row and straps on every layer from M5 up. M5,
 M6 and M7 each carry one VDD and one VSS strap every 2.16 um (0.12, 0.288 and 0.544 um wide), M8
 one of each every 4.8 um (1.6 um wide), and each layer is joined to the next at every crossing.
