@@ -96,5 +96,8 @@ Known misses and weaknesses
      - changes no output, shown by a lockstep simulation (r05)
    * - the partial-sum register files see no write or read in the workload's measured window
      - shown by the power run's enable table (r17); not yet explained against the specification
+   * - the ECO's clock leaf split is timed on estimated wires before hold repair
+     - on an earlier database a split copy placed far from its buffer left -24.9 ps of hold at FF
+       after extraction; on the signed-off database one split passed
    * - the stuck-bit BIST case covers the offset store only
      - the other SRAM types are not shown to catch a fault
