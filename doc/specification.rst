@@ -475,7 +475,10 @@ registers of its unit. Each SRAM clock pin is driven by a buffer of its own besi
 from the branch of its unit's registers. Clock wires are estimated on M5 and routed on M4 to M7.
 
 Coarse gates are ICGx4 and fine gates with more than 24 sinks ICGx2, because an ICGx1 at the head
-of a unit's tree took 92 ps. Each coarse gate is fed from the net above its leaf buffer. The tree
+of a unit's tree took 92 ps. Every cell of the tree, the gates included, is SLVT, because the
+insertion at the slow corner comes mostly from cell delays. On the same placement this took the
+tree stage's latest pin from 460 to 399 ps (runs/r18_release.rst). Each coarse gate is fed from the
+net above its leaf buffer. The tree
 is balanced on the timer's arrivals at every register and SRAM clock pin at the slow corner: a
 branch that ends one buffer delay or more ahead of the latest pin gets a chain of BUFx12 ahead of
 its loads, and the builder's own delay chains are removed first (runs/r13_clock_tree.rst). The

@@ -2,7 +2,7 @@
 
 # Return the bumps as {net x y}
 # Two rows 50 um apart, centred on the die, with VDD and VSS alternating along each row and the south row
-# shifted by half a pitch. Each rail gets six bumps on a 314 um die.
+# shifted by half a pitch. Each rail gets six bumps on a 324 um die.
 proc bump_list {width height} {
   set north_y [expr {$height / 2 + $::bump_row_distance / 2}]
   set south_y [expr {$height / 2 - $::bump_row_distance / 2}]

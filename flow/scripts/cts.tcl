@@ -68,21 +68,23 @@ foreach inst [$block getInsts] {
 # Size the clock gates by load
 # An ICGx1 coarse gate gave 92 ps and a 127 ps slew into its tree's first buffer at the slow corner. Coarse
 # gates become ICGx4 and fine gates with more than 24 sinks ICGx2, which took about 60 ps off the insertion.
+# Every clock cell is SLVT, because the tree's insertion at the slow corner is set by its cell delays.
+set clock_flavour SL
 set sized 0
 foreach inst [$block getInsts] {
-  if {![regexp {^ICGx1_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> flavour]} continue
+  if {![regexp {^ICGx1_ASAP7_75t_(.+)$} [[$inst getMaster] getName]]} continue
   set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
   if {$inst in $coarse_gates} {
     set size x4
   } elseif {$loads > 25} {
     set size x2
   } else {
-    continue
+    set size x1
   }
-  $inst swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$flavour]
+  $inst swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$clock_flavour]
   incr sized
 }
-puts "clock tree: $sized clock gates upsized"
+puts "clock tree: $sized clock gates sized"
 detailed_placement
 
 # Take the SRAM clock pins off their nets
@@ -109,8 +111,11 @@ puts "clock tree: [expr {[llength $macro_clocks] / 2}] macro clock pins taken of
 # Build the tree
 # Non-default rules on the tree nets stop repair_timing (ODB-0445) and global routing (GRT-0183), so none are
 # applied. The builder finds no layout for its dummy load cells here (CTS-0118), so it places none.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+set clock_buffers {}
+foreach size {4 8 12} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_$clock_flavour
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_flavour -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Report where the builder left the coarse gates
@@ -119,6 +124,26 @@ foreach inst $coarse_gates {
   puts [format "clock tree: %s built at (%.1f, %.1f) um" [$inst getName] [expr {$x / double($units)}] \
     [expr {$y / double($units)}]]
 }
+
+# Take out the builder's delay buffers
+# The builder pads the ungated registers and the shallow gated branches with chains of delay buffers from its
+# own delay model, which left 162 to 186 ps of skew. The chains are removed here and the tree is balanced on
+# the timer's arrivals below. They go before the coarse gates are moved up a level, so that a gate is moved
+# above its leaf buffer and not above a delay buffer.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "clock tree: $removed delay buffers of the builder removed"
 
 # Leaf nets of the tree below a net
 proc tree_leaves {net registers} {
@@ -147,7 +172,7 @@ proc tree_leaves {net registers} {
 # The buffer is fed from the net above the nearest register leaf of the SRAM's own branch. Hung on the leaf
 # itself, the SRAMs at the west end of the bank row got 60 to 80 um of wire on one leaf and were clocked over
 # 100 ps after the registers. The clock pins of one SRAM share its buffer.
-set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$clock_flavour]
 set macro_nets {}
 foreach {iterm net_name} $macro_clocks {
   set inst [$iterm getInst]
@@ -195,29 +220,17 @@ foreach inst $coarse_gates {
   set clock_iterm [$inst findITerm CLK]
   set leaf_driver [[[$clock_iterm getNet] getFirstOutput] getInst]
   if {[[$leaf_driver getMaster] getName] ni $clock_buffers} continue
+  set leaf_net [$clock_iterm getNet]
   $clock_iterm connect [[$leaf_driver findITerm A] getNet]
   puts "clock tree: [$inst getName] fed from above [$leaf_driver getName]"
-}
 
-# Take out the builder's delay buffers
-# The builder pads the ungated registers and the shallow gated branches with chains of delay buffers from its
-# own delay model, which left 162 to 186 ps of skew. The chains are removed here and the tree is balanced on
-# the timer's arrivals below.
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm connect $input_net
+  # Remove a leaf buffer left without loads
+  if {[llength [$leaf_net getITerms]] == 1} {
+    puts "clock tree: [$leaf_driver getName] removed"
+    odb::dbInst_destroy $leaf_driver
+    odb::dbNet_destroy $leaf_net
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  incr removed
 }
-puts "clock tree: $removed delay buffers of the builder removed"
-detailed_placement
 
 # Read the constraints again on the built tree
 # The port budgets then count from the registers' mean clock arrival.
@@ -334,10 +347,10 @@ proc balance_net {net shift} {
 }
 
 # Balance the tree on the timer's arrivals
-# Every register and SRAM clock pin counts. A BUFx12 driving the next one adds about 24 ps at the slow corner,
-# so each branch is delayed in whole buffers up to the latest arrival, and a second pass mends what the first
-# one misjudged.
-set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Every register and SRAM clock pin counts, and each branch is delayed in whole buffers up to the latest
+# arrival. An SLVT BUFx12 driving the next one adds 20 to 31 ps at the slow corner, 21 ps in the middle. The
+# step is taken as 24 ps so that a chain stays short of its target, and the later passes add what is left.
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_flavour]
 set delay_step 24e-12
 set delay_index 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -349,6 +362,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lappend times [dict get $corners slow]
   }
   set balance_target [tcl::mathfunc::max {*}$times]
+
+  # Name the latest sinks, which set the target
+  set late_sinks {}
+  dict for {iterm time} $sink_arrival {
+    lappend late_sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $time]
+  }
+  foreach sink [lrange [lsort -real -decreasing -index 1 $late_sinks] 0 9] {
+    puts [format "clock tree: pass %d, late sink %s %.1f ps" $pass [lindex $sink 0] \
+      [sta::time_sta_ui [lindex $sink 1]]]
+  }
   set delays_added 0
   foreach child [child_nets [$block findNet clk]] {
     balance_net $child 0.0

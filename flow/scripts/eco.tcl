@@ -64,42 +64,49 @@ foreach net [$block getNets] {
 
 # Margins on the estimated wires
 # The nets that the repair changes are timed on their global routes until they are extracted again, and those
-# estimates run slow on short nets. With 4 ps margins a split net read 9.3 fF against 5.1 fF extracted, and the
-# 204 repaired endpoints lost up to 14.5 ps of hold and 9.7 ps of setup from estimate to extraction. An endpoint
-# that the estimates alone lift over the hold margin keeps its old slack, so the margins cover those moves. The
-# SDC uncertainties are the ones sign-off applies and need no share.
-set setup_margin 10.0
+# estimates miss most on short nets (a split net read 9.3 fF against 5.1 fF extracted). In two runs on the routed
+# database, with 204 and 1109 repaired endpoints, an endpoint lost up to 14.7 ps of hold and 23.7 ps of setup
+# from estimate to extraction. An endpoint that the estimates alone lift over the hold margin keeps its old
+# slack, so both margins cover those losses. The SDC uncertainties are the ones sign-off applies and need no
+# share.
+set setup_margin 25.0
 set hold_margin 15.0
 
-# Repair setup by threshold flavour alone
+# Swap the cells of setup paths under the margin to SLVT
 # The flavours of a cell share one layout but for the implant, so a swap leaves every wire and pin in place.
 # The cells are collected before the first swap, because a path's points are gone once a cell on it is
 # replaced.
-set swaps 0
-for {set pass 1} {$pass <= 5} {incr pass} {
-  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $setup_margin]
-  if {![llength $paths]} break
-  set candidates {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
-      set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-      if {[llength $faster]} {
-        dict set candidates [$inst getName] [list [$pin instance] [lindex $faster 0]]
+proc swap_to_slvt {margin} {
+  set swaps 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {![llength $paths]} break
+    set candidates {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
+        set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+        if {[llength $faster]} {
+          dict set candidates [$inst getName] [list [$pin instance] [lindex $faster 0]]
+        }
       }
     }
+    dict for {name swap} $candidates {
+      replace_cell {*}$swap
+    }
+    incr swaps [dict size $candidates]
+    puts "eco: pass $pass, [llength $paths] setup endpoints under $margin ps, [dict size $candidates] cells swapped to SLVT"
+    if {![dict size $candidates]} break
   }
-  dict for {name swap} $candidates {
-    replace_cell {*}$swap
-  }
-  incr swaps [dict size $candidates]
-  puts "eco: pass $pass, [llength $paths] setup endpoints under $setup_margin ps, [dict size $candidates] cells swapped to SLVT"
-  if {![dict size $candidates]} break
+  return $swaps
 }
+
+# Repair setup by threshold flavour alone
+set swaps [swap_to_slvt $setup_margin]
 report_slack swapped
 
 # Route changes from here on incrementally
@@ -114,6 +121,11 @@ foreach split [split_slow_clock_leaves 60.0] {
   lassign $split copy original
   dict set split_of [[[$copy findITerm Y] getNet] getName] $original
 }
+
+# Swap again on the paths that the split slowed down
+# The incremental global router counts a swap as a change, so the nets of these cells are routed again.
+incr swaps [swap_to_slvt $setup_margin]
+report_slack split
 
 # Note the endpoints near the hold margin
 # A hold buffer takes load off its driver and so speeds up the other branches, which can leave endpoints short
@@ -391,7 +403,7 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
   }
-  if {$failed && [string match *checkConnectivity* $message] \
+  if {$failed && [string match *DRT-0206* "$message $route_log"] \
     && ![catch {file readlink /proc/self/fd/1} log_file] && [file isfile $log_file]} {
     set channel [open $log_file]
     foreach {line net} [regexp -all -inline -line {checkConnectivity break, net (\S+)} [read $channel]] {
@@ -399,7 +411,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     close $channel
   }
-  set antennas -1
+  set antennas 0
   if {!$failed} {
     set antenna_log ""
     tee -variable antenna_log {check_antennas -verbose}
@@ -412,8 +424,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
   if {!$failed && !$violations && !$antennas} break
   set named [lsort -unique $named]
-  puts "eco: detailed route attempt $attempt: [expr {$failed ? "stopped: $message, " : ""}]$violations DRC\
-    violations, $antennas antenna nets, [llength $named] nets named"
+  puts "eco: detailed route attempt $attempt [expr {$failed ? "stopped ($message)" : "ended"}] with $violations DRC\
+    violations and [expr {$failed ? "unchecked antennas" : "$antennas antenna nets"}], [llength $named] nets named"
   if {$attempt == 2 || ![llength $named]} {
     error "the ECO's detailed route left violations or broken connectivity"
   }
