@@ -216,7 +216,7 @@ ci: model-check
 
 # Whole flow to GDS and the hand-off views
 .PHONY: flow signoff scan-shift power-ratio own-checks reset-x-final check-final check-cells-final power-sources-check \
-	clock-report instance-count maps ir-maps
+	clock-report instance-count port-paths maps ir-maps
 
 flow: ci-flow stitch cts route eco final gds views
 
@@ -238,6 +238,15 @@ clock-report: final $(VIEWS)/sennar_drp.spef
 		DATABASE=$(FLOW_DIR)/final.odb SPEF=$(VIEWS)/sennar_drp.spef CORNER=$$corner \
 			$(OPENROAD) scripts/clock_report.tcl > build/clock/$$corner.log 2>&1 || status=1; \
 		grep -E "^(clock_report|ok|MISS)" build/clock/$$corner.log; \
+	done; exit $$status
+
+# Worst port paths of each interface at SS and FF, each corner in a session of its own
+port-paths: final $(VIEWS)/sennar_drp.spef
+	@mkdir -p build/ports
+	@status=0; for corner in slow fast; do \
+		DATABASE=$(FLOW_DIR)/final.odb SPEF=$(VIEWS)/sennar_drp.spef CORNER=$$corner \
+			$(OPENROAD) scripts/port_paths.tcl > build/ports/$$corner.log 2>&1 || status=1; \
+		grep -E "^(port_paths|interface|region|axi|pool|west|MISS|Error)" build/ports/$$corner.log; \
 	done; exit $$status
 
 # Instances of each stage by the step that added them
