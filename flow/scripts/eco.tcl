@@ -371,9 +371,11 @@ set stripped [strip_wires [dict keys $changed]]
 puts "eco: $reconnected nets reconnected, [expr {[dict size $changed] - $reconnected}] more with new guides,\
   $stripped wires left to strip"
 
-# Route in detail, once more after stripping the nets the router names
+# Route in detail, again after stripping the nets the router names, and last from the guides alone
 # The router prints the nets whose connectivity broke only on standard output, so they are read back from the
-# log there.
+# log there. On the release database the first route stopped on a pin without access (DRT-1231) and the second
+# held 190 violations through all its iterations, most of them near the new cells, so the third attempt
+# strips every wire and routes the whole block again from its guides.
 set drc_report $flow_dir/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
@@ -426,10 +428,14 @@ for {set attempt 1} {1} {incr attempt} {
   set named [lsort -unique $named]
   puts "eco: detailed route attempt $attempt [expr {$failed ? "stopped ($message)" : "ended"}] with $violations DRC\
     violations and [expr {$failed ? "unchecked antennas" : "$antennas antenna nets"}], [llength $named] nets named"
-  if {$attempt == 2 || ![llength $named]} {
+  if {$attempt == 3} {
     error "the ECO's detailed route left violations or broken connectivity"
   }
-  puts "eco: [strip_wires $named] named nets lose their wires"
+  if {$attempt == 1 && [llength $named]} {
+    puts "eco: [strip_wires $named] named nets lose their wires"
+  } else {
+    puts "eco: [strip_wires [lmap net [$block getNets] {$net getName}]] nets lose their wires"
+  }
 }
 if {![design_is_routed -verbose]} {
   error "the ECO left nets without wires"
