@@ -110,13 +110,6 @@ set swaps [swap_to_slvt $setup_margin]
 report_slack swapped
 
 # Route changes from here on incrementally
-# Keep the routing stage's layer adjustments
-# They are not kept in the database. Without them the incremental global route sees the full capacity of M2 and
-# M3, so it laid new nets along rows that the detailed router could not fit: on the release database the route
-# stopped on a pin without access and then held 190 violations, most of them on new nets laid along a row.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_signal_layer 0.20
 global_route -start_incremental
 
 # Split the clock leaves that break the clock slew limit
