@@ -9,10 +9,13 @@ files are not kept in the repository. You rebuild them with `make signoff` and `
 Status
 ------
 
-The closure run signed off with SIGNOFF PASS (runs/r16_closure.rst). The release run, one
-uninterrupted `make signoff` and `make handoff` from a clean checkout of the release commit
-followed by `signoff run signoff/sennar_drp.toml --release`, has not been run yet. Until it has,
-this is a release candidate.
+The closure run signed off with SIGNOFF PASS (runs/r16_closure.rst), with the scripts of commit
+3a8b53e. The flow at the commit that this file is part of builds the clock tree of SLVT cells and
+meets the project's insertion target on its routed database, but its ECO stage has not yet
+routed on that database, so it has no signed-off database (runs/r18_release.rst). The release run, one uninterrupted
+`make signoff` and `make handoff` from a clean checkout of the release commit followed by
+`signoff run signoff/sennar_drp.toml --release`, has not been run. This is a release candidate
+and not release 1.0.
 
 Contents
 --------
@@ -81,9 +84,15 @@ Known misses and weaknesses
    * - item
      - reason
    * - release run not done
-     - the closure run reused the synthesis and ran its stages as separate `make` calls
-   * - latest clock pin 484.7 ps after the clock port at SS, over the project's 450 ps
-     - a coarse gate left behind its leaf buffer and an SRAM clock buffer fed from 70 um away (r13)
+     - the clean run of the SLVT tree (commit ede9cb4) stopped in the ECO stage (r18)
+   * - the ECO's incremental detailed route left 190 violations on the routed database of the SLVT
+       tree
+     - the same set after every route from the incremental guides, also without the clock leaf
+       split; a new global route of the whole block routed clean in a trial, and the stage now falls
+       back to it, which is not yet shown on the release database (r18)
+   * - latest clock pin 484.7 ps after the clock port at SS on the signed-off database, over the
+       project's 450 ps
+     - LVT tree; the SLVT tree reads 418.7 ps at SS on its routed database before the ECO (r18)
    * - 11,393 hold buffers, 17% of the cells
      - scan hops between clock branches; chain order by clock leaf not done (r16)
    * - deck run on 60 of 297 windows
@@ -94,8 +103,9 @@ Known misses and weaknesses
      - the SRAM models have one typical view, so their paths and power are estimates
    * - mutant 101 survives
      - changes no output, shown by a lockstep simulation (r05)
-   * - the partial-sum register files see no write or read in the workload's measured window
-     - shown by the power run's enable table (r17); not yet explained against the specification
+   * - full-load power without the partial-sum macros' dynamic power
+     - the sustained workload has one group in every slice, which by the specification never reads
+       or writes these macros (r18); a workload of straddling regions was not measured
    * - the ECO's clock leaf split is timed on estimated wires before hold repair
      - on an earlier database a split copy placed far from its buffer left -24.9 ps of hold at FF
        after extraction; on the signed-off database one split passed

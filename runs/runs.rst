@@ -135,9 +135,19 @@ routed have no overflow or DRC figure.
      - router 0; deck 0 judged markers
      - 8,572.7 (sign-off)
      - r16_closure
+   * - SLVT clock tree, clean clone of ede9cb4 (r18)
+     - routing; the ECO's detailed route left 190 violations
+     - -21.8 (flow's extraction, SS)
+     - -39.8
+     - +9.6 (flow's extraction, FF)
+     - 0
+     - router 0 at routing; 190 after the ECO
+     - not measured
+     - r18_release
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
 r09_rtl_freeze (RTL freeze and the outline), r13_clock_tree (the balanced tree), r14_parasitic_correlation
 (global-route estimate against extraction), r15_bank_row (bank-row density and usage pictures),
-r17_handoff (hand-off views and the timing models against flat timing).
+r17_handoff (hand-off views and the timing models against flat timing), r18_release (the SLVT
+tree, the clean run and its ECO, port paths by interface, the partial-sum macros in the workload).

@@ -9,18 +9,20 @@ copies.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-**Status: SIGNOFF PASS on the closure run.** The stages from the floorplan to the hand-off ran in
-one build folder with the scripts of commit 3a8b53e (synthesis kept from an earlier clean clone
-by its content digest), and `signoff run signoff/sennar_drp.toml --record` gave SIGNOFF PASS with
-nothing pending (runs/r16_closure.rst, runs/signoff.csv). The figures below come from that run.
-A single uninterrupted `make signoff` from a clean checkout of this commit has not been run yet,
-so the release run is still open.
+**Status: not signed off at this commit.** The last SIGNOFF PASS is the closure run
+(runs/r16_closure.rst, runs/signoff.csv), built with the scripts of commit 3a8b53e and a clock tree
+of LVT buffers. This commit builds the tree of SLVT cells and closes the project's insertion
+target on the routed database, but its first `make signoff` from a clean clone stopped in the ECO
+stage, whose detailed route left 190 violations (runs/r18_release.rst). The ECO now falls back to
+a new global route of the whole block. The table gives the
+figures of the signed-off closure run, with those of the new tree from the clean run of commit
+ede9cb4 where it has them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | signoff `bench` |
 | clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +13.5 ps at SS, hold +9.2 ps at FF (worst of SS, TT, FF), every mode | signoff `slack`, r16 |
-| clock tree | project targets: skew 60 ps, insertion 450 ps at SS | skew 57.4 ps, mean arrival 451 ps at SS; latest clock pin 484.7 ps (an SRAM), over the project's 450 ps (r13); clock pin slew 54.9 ps at TT; port registers within 23.4 ps of the mean | signoff `clocks`, `scripts/clock_report.tcl`, r13 |
+| clock tree | project targets: skew 60 ps, insertion 450 ps at SS | closure run: skew 57.4 ps, latest clock pin 484.7 ps at SS, over the project's 450 ps (r13); clock pin slew 54.9 ps at TT; port registers within 23.4 ps of the mean. SLVT tree of this commit, routed before the ECO: 370.0 to 418.7 ps at SS, skew 48.7 ps, clock pin slew 62.8 ps at TT before the ECO's leaf split (r18) | signoff `clocks`, `scripts/clock_report.tcl`, r13, r18 |
 | cells as placed | about 50,000 (ceiling 100,000) | 65,377 instances without fill, decap and taps: 51,949 after placement, 1,478 clock tree, 11,393 hold buffers | `scripts/count_instances.tcl`, r16 |
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 324.0 x 81.0 um (4.00), 26,244 um2, 53.04% | signoff `goals`, r09 |
 | edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, `scripts/check_abstract.py`, signoff `routing` |
@@ -40,28 +42,34 @@ so the release run is still open.
 Closed: the specification with its review table, the reference model, the RTL of every unit,
 the self-checking testbench (12 runs), coverage and mutants in CI, the constraints of the three
 modes, synthesis, the 4:1 floorplan, scan, power grid, placement, the clock tree balanced on the
-timer's arrivals (r13), routing with margins set from the measured estimate-to-extraction gap
-(r14), the routed ECO with hold buffers, threshold swaps and clock leaf splits (r16), fill, the
-stream, the hand-off folder (`make handoff`, r17) and sign-off (SIGNOFF PASS, r16). The project's
-own scripts pass on the same database: four-state reset, floorplan, pin, macro and chain check,
-Vt mix and gated flops, scan shift through all 16 chains, idle and quarter-load power, bump
-sources, the instance count, and the clock report's skew and slew at every corner. The clock
-report's insertion target fails (below).
+timer's arrivals (r13) and built of SLVT cells (r18), routing with margins set from the measured
+estimate-to-extraction gap (r14), fill, the stream and the hand-off folder (`make handoff`, r17).
+The closure run signed off (SIGNOFF PASS, r16), and the project's own scripts passed on it except
+the clock report's insertion target. The partial-sum macros' idle enables in the workload's power
+window are explained: the workload's slices have one group each, which never uses the macros
+(r18). `make port-paths` reports the worst setup and hold path of each interface at SS and FF
+(r18).
 
 Open:
 
-- One uninterrupted `make signoff` and `make handoff` from a clean checkout of this commit, which
-  the release needs (about three hours on 8 threads).
-- The clock tree's latest pin, bank 0's SRAM clock, arrives at 484.7 ps at SS against the project's
-  own target of 450 ps (`scripts/clock_report.tcl` fails on it, listed in signoff/pending). The
-  tile-buffer coarse gate stayed behind its leaf buffer, and bank 0's clock buffer is fed from 70 um
-  away (r13).
-  Sign-off does not judge insertion.
-- 11,393 hold buffers, 17% of the cells, mostly on scan hops between clock branches. Ordering the
-  chains by clock leaf is not done (r16).
-- The deck ran on 60 of the die's 297 windows. Further `--seed` draws are not run yet.
+- The ECO stage had no signed-off result at this commit. On the routed database of the clean run
+  its incremental detailed route stops on a pin without access (DRT-1231), and three routes from
+  the incremental guides ended at the same 190 violations. A new global route of the whole block
+  routed the ECO's database clean in a trial, so the stage now falls back to that (r18). The
+  stage with the fallback is not yet shown to pass on the release database, and this commit has no
+  signed-off database.
+- One uninterrupted `make signoff` and `make handoff` from a clean checkout with SIGNOFF PASS, and
+  the release run with `signoff run signoff/sennar_drp.toml --release`.
+- The clock insertion target is met on the routed database of the new tree (418.7 ps at SS, r18)
+  but not on a signed-off database, so it stays in signoff/pending with the closure run's 484.7 ps.
+- 11,393 hold buffers on the closure run, 17% of the cells, mostly on scan hops between clock
+  branches. Ordering the chains by clock leaf is not done (r16).
+- The deck ran on 60 of the die's 297 windows. Further `--seed` draws are not run.
 - The timing models put the minimum clock-to-output 8 to 13 ps later than flat timing at FF, so
   hold on the block's outputs reads optimistic by that much at the NPU level (r17).
+- The full-load power has no dynamic power of the partial-sum macros, because the sustained
+  workload never enables them. A workload of straddling regions would draw more. It was not
+  measured (r18).
 
 Mutant 101 (the packer's `pair[0]` inverted on its idle hold path) survives. It changes no output
 in any cycle, argued in runs/r05_mutants.rst and shown by a lockstep simulation on the 12 bench
@@ -98,7 +106,9 @@ gated-flop check on the final database, the scan shift simulation through every 
 and quarter-load power script, a comparison of the committed bump sources with the ones the
 floorplan gives, the clock report at SS, TT and FF, and the instance count. `make handoff` builds
 the hand-off folder, `make maps` the bank-row pictures and `make ir-maps` the drop maps from
-sign-off's results. It takes about three hours on 8 threads and runs outside CI.
+sign-off's results. It takes about three hours on 8 threads and runs outside CI. Up to the end
+of routing it took 76 minutes from a clean clone in r18. `make port-paths` writes the table of
+port paths by interface. `.ci/run` took 20 min 23 s on a clean clone of commit d9c0dee with 6 threads.
 
 ## Layout of the repository
 
