@@ -371,12 +371,9 @@ set stripped [strip_wires [dict keys $changed]]
 puts "eco: $reconnected nets reconnected, [expr {[dict size $changed] - $reconnected}] more with new guides,\
   $stripped wires left to strip"
 
-# Route in detail, and once more from a new global route of the whole block
-# On the release database the first route stopped on a pin without access (DRT-1231). Routes of the named nets,
-# and of every net, from the incremental guides then ended at the same 190 violations, while a new global route
-# of the whole block routed clean in 22 minutes on 7 threads. So the second attempt starts from a new global
-# route. The router prints the nets whose connectivity broke only on standard output, so they are read back
-# from the log there and named in the report.
+# Route in detail, once more after stripping the nets the router names
+# The router prints the nets whose connectivity broke only on standard output, so they are read back from the
+# log there.
 set drc_report $flow_dir/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
@@ -429,23 +426,10 @@ for {set attempt 1} {1} {incr attempt} {
   set named [lsort -unique $named]
   puts "eco: detailed route attempt $attempt [expr {$failed ? "stopped ($message)" : "ended"}] with $violations DRC\
     violations and [expr {$failed ? "unchecked antennas" : "$antennas antenna nets"}], [llength $named] nets named"
-  if {$attempt == 2} {
+  if {$attempt == 2 || ![llength $named]} {
     error "the ECO's detailed route left violations or broken connectivity"
   }
-
-  # Route the whole block globally again, as the routing stage does
-  puts "eco: [strip_wires [lmap net [$block getNets] {$net getName}]] nets lose their wires"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      $net clearGuides
-    }
-  }
-  set_global_routing_layer_adjustment M2 0.50
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-$top_signal_layer 0.20
-  global_route -congestion_iterations 100
-  repair_antennas -iterations 5 -ratio_margin 10
-  global_connect
+  puts "eco: [strip_wires $named] named nets lose their wires"
 }
 if {![design_is_routed -verbose]} {
   error "the ECO left nets without wires"
