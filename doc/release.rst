@@ -85,11 +85,10 @@ Known misses and weaknesses
      - reason
    * - release run not done
      - the clean run of the SLVT tree (commit ede9cb4) stopped in the ECO stage (r18)
-   * - the ECO's incremental detailed route left 190 violations on the routed database of the SLVT
+   * - the ECO's detailed route leaves 190 violations on the routed database of the SLVT
        tree
-     - the same set after every route from the incremental guides, also without the clock leaf
-       split; a new global route of the whole block routed clean in a trial, and the stage now falls
-       back to it, which is not yet shown on the release database (r18)
+     - the same set after every route in the ECO's session, also without the clock leaf split; a
+       new global route in a session of its own routed a trial's database clean (r18)
    * - latest clock pin 484.7 ps after the clock port at SS on the signed-off database, over the
        project's 450 ps
      - LVT tree; the SLVT tree reads 418.7 ps at SS on its routed database before the ECO (r18)

@@ -3,9 +3,10 @@ Release run
 
 This record covers the run that the release is built from. It started as one `make signoff` from
 a clean clone of commit ede9cb4, with 8 threads, in an empty build folder. That run stopped in the
-ECO stage, and after two fixes to `flow/scripts/eco.tcl` the same build folder went on with
-`make signoff` at commit f189607, which kept every stage up to routing by its digest and ran the
-ECO and everything after it. The record starts with the change to the clock tree that this run
+ECO stage. After changes to `flow/scripts/eco.tcl` (commits dc5dbdb and f189607, both of which
+failed the same way, and d9c0dee) the same build folder went on with `make signoff` at commit
+d9c0dee, which kept every stage up to routing by its digest and ran the ECO again. It failed
+again, so nothing after the ECO ran, and no database of this tree is signed off. The record starts with the change to the clock tree that this run
 carries, since that change is aimed at the last open project target, the insertion of the tree
 at the slow corner.
 
@@ -39,7 +40,7 @@ repair. Arrivals count all 7,105 clock pins (7,092 registers and 13 SRAMs).
      - skew SS / FF (ps)
      - latest pin before balancing (ps)
      - port registers from the mean (ps)
-     - tree cells
+     - tree buffers
      - setup / hold WNS (ps)
    * - LVT buffers, R gates (f370260, 8 threads)
      - 432.8 to 460.3
@@ -231,11 +232,31 @@ minutes on 7 threads:
    [INFO DRT-0199]   Number of violations = 6.
    [INFO DRT-0199]   Number of violations = 0.
 
-So the placement of the ECO's cells routes, and the incremental global route's guides were at
-fault. Why the incremental guides fail here, and not on the closure run's ECO, was not found. The
-ECO now keeps one incremental detailed route, and when that fails it strips every wire and guide
-and routes the whole block again as the routing stage does: new global route, antenna repair,
-detailed route (commit d9c0dee). This costs about 25 minutes more than an incremental route.
+So that placement of the ECO's cells routes, and the incremental guides looked to be at fault.
+Commit d9c0dee made the ECO fall back to this: when its first detailed route fails, strip every
+wire and guide, run a new global route with the routing stage's adjustments, repair antennas and
+route in detail again.
+
+ECO with the new global route
+-----------------------------
+
+The same build folder ran `make signoff THREADS=8 SIGNOFF_THREADS=12` at commit d9c0dee. It kept
+every stage up to routing by its digest. The ECO's first detailed route stopped on DRT-1231 again,
+and the fallback then ended at the same 190 violations:
+
+.. code-block:: text
+
+   eco: detailed route attempt 1 stopped (DRT-1231) with 0 DRC violations and unchecked antennas, 1 nets named
+   eco: 65726 nets lose their wires
+   eco: detailed route attempt 2 ended with 190 DRC violations and 0 antenna nets, 122 nets named
+   Error: eco.tcl, 449 the ECO's detailed route left violations or broken connectivity
+
+The global route inside the ECO's session printed no congestion report, unlike the one in the
+trial, which ran in a new session from the saved database. So it most likely kept the incremental
+route's state and gave the same guides. The trial's database also differs from this one in where
+the copy of the split leaf buffer sits. Which of the two made the trial route clean was not
+found. Commit 39d875c takes both fallbacks back, so the ECO is again the one that ran in the clean
+run.
 
 Port paths by interface
 -----------------------
@@ -301,9 +322,17 @@ the ECO's 25 ps margin, whose cells the ECO swaps to SLVT. The setup on the AXI 
 timed path: `m_axi_araddr[6:0]`, `m_axi_arlen`, `m_axi_arsize` and `m_axi_arburst` are constant, as
 signoff/sennar_drp.toml allows.
 
-ECO with the new global route
------------------------------
+Not run
+-------
 
-The same build folder ran `make signoff THREADS=8 SIGNOFF_THREADS=12` at commit d9c0dee. It kept
-every stage up to routing by its digest. The ECO's first detailed route stopped on DRT-1231 again,
-and the stage then stripped 65,726 wires and routed the block again from a new global route.
+No ECO database of the SLVT tree routed, so nothing after the ECO ran: fill, stream, hand-off
+views, `signoff run`, the record of runs/signoff.csv, the release run with `--release`, the deck
+with two more `--seed` values, and the project's own scripts on a final database. The next step is
+the fallback in a session of its own: write the ECO's database, then run a new global route and
+the detailed route from it in a new OpenROAD process, as the trial did.
+
+CI
+--
+
+`.ci/run` passed on clean clones with an empty home folder and 6 threads: commit ede9cb4 in
+15 min 47 s, dc5dbdb in 18 min 25 s and d9c0dee in 20 min 23 s.

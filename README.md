@@ -13,8 +13,7 @@ copies.
 (runs/r16_closure.rst, runs/signoff.csv), built with the scripts of commit 3a8b53e and a clock tree
 of LVT buffers. This commit builds the tree of SLVT cells and closes the project's insertion
 target on the routed database, but its first `make signoff` from a clean clone stopped in the ECO
-stage, whose detailed route left 190 violations (runs/r18_release.rst). The ECO now falls back to
-a new global route of the whole block. The table gives the
+stage, whose detailed route left 190 violations (runs/r18_release.rst). The table gives the
 figures of the signed-off closure run, with those of the new tree from the clean run of commit
 ede9cb4 where it has them.
 
@@ -52,12 +51,11 @@ window are explained: the workload's slices have one group each, which never use
 
 Open:
 
-- The ECO stage had no signed-off result at this commit. On the routed database of the clean run
-  its incremental detailed route stops on a pin without access (DRT-1231), and three routes from
-  the incremental guides ended at the same 190 violations. A new global route of the whole block
-  routed the ECO's database clean in a trial, so the stage now falls back to that (r18). The
-  stage with the fallback is not yet shown to pass on the release database, and this commit has no
-  signed-off database.
+- The ECO stage does not route on the routed database of the SLVT tree. Its incremental detailed
+  route stops on a pin without access (DRT-1231), and every further route in the ECO's session,
+  from the incremental guides or from a new global route, ended at the same 190 violations. A new
+  global route in a session of its own routed a trial's ECO database clean (r18). Until the stage
+  routes, `make signoff` stops there, and this commit has no signed-off database.
 - One uninterrupted `make signoff` and `make handoff` from a clean checkout with SIGNOFF PASS, and
   the release run with `signoff run signoff/sennar_drp.toml --release`.
 - The clock insertion target is met on the routed database of the new tree (418.7 ps at SS, r18)
