@@ -42,7 +42,8 @@ Closed: the specification with its review table, the reference model, the RTL of
 the self-checking testbench (12 runs), coverage and mutants in CI, the constraints of the three
 modes, synthesis, the 4:1 floorplan, scan, power grid, placement, the clock tree balanced on the
 timer's arrivals (r13) and built of SLVT cells (r18), routing with margins set from the measured
-estimate-to-extraction gap (r14), fill, the stream and the hand-off folder (`make handoff`, r17).
+estimate-to-extraction gap (r14), and on the closure run the ECO, fill, the stream and the
+hand-off folder (`make handoff`, r17).
 The closure run signed off (SIGNOFF PASS, r16), and the project's own scripts passed on it except
 the clock report's insertion target. The partial-sum macros' idle enables in the workload's power
 window are explained: the workload's slices have one group each, which never uses the macros
