@@ -88,7 +88,7 @@ Known misses and weaknesses
    * - the ECO's detailed route leaves 190 violations on the routed database of the SLVT
        tree
      - the same set after every route in the ECO's session, also without the clock leaf split; a
-       new global route in a session of its own routed a trial's database clean (r18)
+       new global route in a process of its own routed the same changes clean (r18)
    * - latest clock pin 484.7 ps after the clock port at SS on the signed-off database, over the
        project's 450 ps
      - LVT tree; the SLVT tree reads 418.7 ps at SS on its routed database before the ECO (r18)

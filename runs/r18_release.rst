@@ -322,14 +322,23 @@ the ECO's 25 ps margin, whose cells the ECO swaps to SLVT. The setup on the AXI 
 timed path: `m_axi_araddr[6:0]`, `m_axi_arlen`, `m_axi_arsize` and `m_axi_arburst` are constant, as
 signoff/sennar_drp.toml allows.
 
+A last trial settled it on this database. A copy of the stage that saves its database just before
+the detailed route ran on the clean run's routed database and made the same changes (159 swaps,
+the split at the centre of the far sinks, 67 hold buffers). A new OpenROAD process then read the
+saved database, stripped every wire and guide, and ran a new global route with the routing
+stage's layer adjustments (no overflow) and the detailed route on 8 threads. It went from 15,250
+violations to 0 in about 19 minutes. So the placement of the ECO's changes routes, and the route
+fails only inside the ECO's session. That route was not extracted or timed, and the stage was not
+changed to run it, since no run was left to show the whole stage.
+
 Not run
 -------
 
 No ECO database of the SLVT tree routed, so nothing after the ECO ran: fill, stream, hand-off
 views, `signoff run`, the record of runs/signoff.csv, the release run with `--release`, the deck
 with two more `--seed` values, and the project's own scripts on a final database. The next step is
-the fallback in a session of its own: write the ECO's database, then run a new global route and
-the detailed route from it in a new OpenROAD process, as the trial did.
+to make the ECO's route a process of its own: write the ECO's database, then run a new global
+route and the detailed route from it in a new OpenROAD process, as the last trial did.
 
 CI
 --

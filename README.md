@@ -55,7 +55,8 @@ Open:
 - The ECO stage does not route on the routed database of the SLVT tree. Its incremental detailed
   route stops on a pin without access (DRT-1231), and every further route in the ECO's session,
   from the incremental guides or from a new global route, ended at the same 190 violations. A new
-  global route in a session of its own routed a trial's ECO database clean (r18). Until the stage
+  global route and detailed route in an OpenROAD process of their own routed the ECO's changes to
+  this database clean (r18), but the stage does not do that yet. Until the stage
   routes, `make signoff` stops there, and this commit has no signed-off database.
 - One uninterrupted `make signoff` and `make handoff` from a clean checkout with SIGNOFF PASS, and
   the release run with `signoff run signoff/sennar_drp.toml --release`.
