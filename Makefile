@@ -101,11 +101,18 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 		flow/run_tool.sh $(FLOW_DIR)/route.log $(OPENROAD) flow/scripts/route.tcl
 
 # Timing ECO on the routed database
+# The changes are made in one OpenROAD process and routed in another, since they routed clean only from a new
+# global route in a process of its own (runs/r18_release.rst).
 eco: $(FLOW_DIR)/8_eco.odb
 
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb FORCE
-	@$(STAGE) $@ $< $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl constraints/flow.sdc -- \
+$(FLOW_DIR)/8_eco_pre.odb: $(FLOW_DIR)/7_route.odb FORCE
+	@$(STAGE) $@ $< $(FLOW_DIR)/7_route.spef $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+		constraints/flow.sdc -- \
 		flow/run_tool.sh $(FLOW_DIR)/eco.log $(OPENROAD) flow/scripts/eco.tcl
+
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco_pre.odb FORCE
+	@$(STAGE) $@ $< $(FLOW_DIR)/eco_estimates.txt $(COMMON) flow/scripts/eco_route.tcl constraints/flow.sdc -- \
+		flow/run_tool.sh $(FLOW_DIR)/eco_route.log $(OPENROAD) flow/scripts/eco_route.tcl
 
 # Fill, stream and hand-off views
 # The stream needs KLayout's Python module, which the interpreter in PYTHON_EXE carries.

@@ -343,136 +343,21 @@ dict for {net pins} $pins_after {
 }
 set reconnected [dict size $changed]
 
-# Route the changed nets globally and find every net whose guides moved
+# Close the incremental global route
 global_route -end_incremental
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $guides_before $name] || [dict get $guides_before $name] ne [net_guides $net]} {
-    dict set changed $name 1
-  }
-}
+puts "eco: $reconnected nets reconnected"
 
-# Take the wires off the changed nets
-proc strip_wires {names} {
-  set block [ord::get_db_block]
-  set stripped 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
-    }
-  }
-  return $stripped
-}
-set stripped [strip_wires [dict keys $changed]]
-puts "eco: $reconnected nets reconnected, [expr {[dict size $changed] - $reconnected}] more with new guides,\
-  $stripped wires left to strip"
-
-# Route in detail, once more after stripping the nets the router names
-# The router prints the nets whose connectivity broke only on standard output, so they are read back from the
-# log there.
-set drc_report $flow_dir/eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  set route_log ""
-  set failed [catch {tee -variable route_log \
-    [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]
-  set named {}
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set drc [read $channel]
-    close $channel
-    set violations [regexp -all -line {^\s*violation type} $drc]
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $drc] {
-      foreach source $sources {
-        lappend named [regsub {^net:} $source ""]
-      }
-    }
-  }
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst ne "NULL" && [$inst findITerm [string range $pin [expr {$split + 1}] end]] ne "NULL"} {
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net ne "NULL"} {
-        lappend named [$net getName]
-      }
-    }
-  }
-  if {$failed && [string match *DRT-0206* "$message $route_log"] \
-    && ![catch {file readlink /proc/self/fd/1} log_file] && [file isfile $log_file]} {
-    set channel [open $log_file]
-    foreach {line net} [regexp -all -inline -line {checkConnectivity break, net (\S+)} [read $channel]] {
-      lappend named $net
-    }
-    close $channel
-  }
-  set antennas 0
-  if {!$failed} {
-    set antenna_log ""
-    tee -variable antenna_log {check_antennas -verbose}
-    if {![regexp {Found (\d+) net violations} $antenna_log -> antennas]} {
-      error "check_antennas gave no count"
-    }
-    foreach {line net} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $antenna_log] {
-      lappend named $net
-    }
-  }
-  if {!$failed && !$violations && !$antennas} break
-  set named [lsort -unique $named]
-  puts "eco: detailed route attempt $attempt [expr {$failed ? "stopped ($message)" : "ended"}] with $violations DRC\
-    violations and [expr {$failed ? "unchecked antennas" : "$antennas antenna nets"}], [llength $named] nets named"
-  if {$attempt == 2 || ![llength $named]} {
-    error "the ECO's detailed route left violations or broken connectivity"
-  }
-  puts "eco: [strip_wires $named] named nets lose their wires"
-}
-if {![design_is_routed -verbose]} {
-  error "the ECO left nets without wires"
-}
-puts "eco: detailed route attempt $attempt, 0 DRC violations, 0 antenna nets"
-save_stage 8_eco
-
-# Report timing on the extracted wires
-# The database is written before extraction, because extract_parasitics drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/8_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/8_eco.spef
-}
-report_slack extracted
-
-# Write the timing report
-set report $flow_dir/eco_timing.rpt
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
-report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-# Compare the repaired endpoints with their estimates
-set rows {}
+# Hand the changes to the routing session
+# On the release database the ECO's changes routed clean only from a new global route in an OpenROAD process of
+# their own: inside this session, a route from the incremental guides, a route of every net from those guides and
+# a new global route all ended at the same 190 violations (runs/r18_release.rst). The database is therefore
+# written here with the old wires, which the new cells no longer match, and flow/scripts/eco_route.tcl routes it in a new process. The
+# estimated slack of every repaired endpoint goes along, so that the routing stage can compare it with the
+# extracted wires.
+set channel [open $flow_dir/eco_estimates.txt w]
+puts $channel "# endpoint hold_slack_ps setup_slack_ps, on the estimated wires of the ECO (written by flow/scripts/eco.tcl)"
 dict for {name figures} $estimated {
-  set pin [dict get $hold_ends $name]
-  lassign $figures hold setup
-  set hold_now [get_property $pin slack_min]
-  set setup_now [get_property $pin slack_max]
-  lappend rows [list $name $hold $hold_now [expr {$hold_now - $hold}] $setup $setup_now [expr {$setup_now - $setup}]]
-}
-set rows [lsort -real -index 3 $rows]
-set channel [open $report a]
-puts $channel "\nEndpoints repaired for hold, slack in ps on estimated and on extracted wires\n"
-puts $channel [format "%-64s %9s %9s %7s %9s %9s %7s" endpoint hold_est hold_ext move setup_est setup_ext move]
-foreach row $rows {
-  puts $channel [format "%-64s %9.1f %9.1f %7.1f %9.1f %9.1f %7.1f" {*}$row]
+  puts $channel [format "%s %.2f %.2f" $name {*}$figures]
 }
 close $channel
-if {[llength $rows]} {
-  set setup_moves [lsort -real [lmap row $rows {lindex $row 6}]]
-  puts [format "eco: %d repaired endpoints, extracted minus estimated slack: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-    [llength $rows] [lindex $rows 0 3] [lindex $rows end 3] [lindex $setup_moves 0] [lindex $setup_moves end]]
-}
+save_stage 8_eco_pre

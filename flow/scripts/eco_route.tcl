@@ -1,0 +1,175 @@
+# Routing of the timing ECO, in an OpenROAD process of its own
+#
+# The ECO stage (flow/scripts/eco.tcl) writes its changed database before any detailed route. Here every signal
+# and clock wire and guide is taken off and the block is routed again from a new global route, with the layer
+# adjustments of the routing stage. On the release database this routed the ECO's changes with 0 violations,
+# where three routes inside the ECO's own session ended at 190 (runs/r18_release.rst).
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage $flow_dir/8_eco_pre.odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $project_root/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Note each cell's master and place, to refuse any change but antenna diodes below
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Take every wire and guide off
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+  $net clearGuides
+}
+puts "eco route: $stripped wires and every guide taken off"
+
+# Derate the routing layers as the routing stage does
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_signal_layer 0.20
+
+# Route globally and refuse any overflow
+set report $flow_dir/eco_congestion.rpt
+utl::redirectStringBegin
+set failed [catch {global_route -congestion_iterations 100 -congestion_report_file $report -verbose} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+set overflow -1
+regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
+if {$failed || $overflow != 0} {
+  error "the ECO's global route left overflow $overflow: $message"
+}
+puts "eco route: global route overflow 0"
+
+# Repair antennas on the global routes, as the routing stage does
+repair_antennas -iterations 5 -ratio_margin 10
+global_connect
+
+# Refuse any change but new antenna diodes
+set errors 0
+set diodes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    if {[$master getType] ne "CORE_ANTENNACELL" && ![string match *DIODE* [$master getName]]} {
+      puts "eco route: new cell $name is a [$master getName], not an antenna diode"
+      incr errors
+    }
+    incr diodes
+    continue
+  }
+  lassign [dict get $before $name] old_master location orient
+  if {$old_master ne [$master getName]} {
+    puts "eco route: $name changed from $old_master to [$master getName]"
+    incr errors
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    puts "eco route: $name moved"
+    incr errors
+  }
+}
+if {[llength [$block getInsts]] - $diodes != [dict size $before]} {
+  puts "eco route: [expr {[dict size $before] + $diodes - [llength [$block getInsts]]}] cells removed"
+  incr errors
+}
+if {$errors} {
+  error "the antenna repair made $errors changes beyond new diodes"
+}
+puts "eco route: $diodes antenna diodes added"
+
+# Route in detail
+set drc_report $flow_dir/eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# Refuse violations, antenna nets and unrouted nets
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+utl::redirectStringBegin
+check_antennas
+set antenna_log [utl::redirectStringEnd]
+puts -nonewline $antenna_log
+if {![regexp {Found (\d+) net violations} $antenna_log -> antennas]} {
+  error "check_antennas gave no count"
+}
+if {$violations || $antennas} {
+  error "the ECO's detailed route left $violations DRC violations and $antennas antenna nets"
+}
+if {![design_is_routed -verbose]} {
+  error "the ECO's route left nets without wires"
+}
+puts "eco route: 0 DRC violations, 0 antenna nets"
+save_stage 8_eco
+
+# Report timing on the extracted wires
+# The database is written before extraction, because extract_parasitics drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/8_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/8_eco.spef
+}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "eco route: extracted at %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+# Write the timing report
+set report $flow_dir/eco_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Compare the repaired endpoints with their estimates
+set rows {}
+set channel [open $flow_dir/eco_estimates.txt]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  if {[llength $line] != 3} {
+    error "eco_estimates.txt: cannot read '$line'"
+  }
+  lassign $line name hold setup
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "eco_estimates.txt: no pin or port $name"
+  }
+  set hold_now [get_property $pin slack_min]
+  set setup_now [get_property $pin slack_max]
+  lappend rows [list $name $hold $hold_now [expr {$hold_now - $hold}] $setup $setup_now [expr {$setup_now - $setup}]]
+}
+close $channel
+set rows [lsort -real -index 3 $rows]
+set channel [open $report a]
+puts $channel "\nEndpoints repaired for hold, slack in ps on estimated and on extracted wires\n"
+puts $channel [format "%-64s %9s %9s %7s %9s %9s %7s" endpoint hold_est hold_ext move setup_est setup_ext move]
+foreach row $rows {
+  puts $channel [format "%-64s %9.1f %9.1f %7.1f %9.1f %9.1f %7.1f" {*}$row]
+}
+close $channel
+if {[llength $rows]} {
+  set setup_moves [lsort -real [lmap row $rows {lindex $row 6}]]
+  puts [format "eco route: %d repaired endpoints, extracted minus estimated slack: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+    [llength $rows] [lindex $rows 0 3] [lindex $rows end 3] [lindex $setup_moves 0] [lindex $setup_moves end]]
+}
