@@ -102,7 +102,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 
 # Timing ECO on the routed database
 # The changes are made in one OpenROAD process and routed in another, since they routed clean only from a new
-# global route in a process of its own (runs/r18_release.rst).
+# global route in a process of its own, with the clock wires kept (runs/r19_eco_route.rst).
 eco: $(FLOW_DIR)/8_eco.odb
 
 $(FLOW_DIR)/8_eco_pre.odb: $(FLOW_DIR)/7_route.odb FORCE

@@ -349,11 +349,11 @@ puts "eco: $reconnected nets reconnected"
 
 # Hand the changes to the routing session
 # On the release database the ECO's changes routed clean only from a new global route in an OpenROAD process of
-# their own: inside this session, a route from the incremental guides, a route of every net from those guides and
-# a new global route all ended at the same 190 violations (runs/r18_release.rst). The database is therefore
-# written here with the old wires, which the new cells no longer match, and flow/scripts/eco_route.tcl routes it in a new process. The
-# estimated slack of every repaired endpoint goes along, so that the routing stage can compare it with the
-# extracted wires.
+# their own: inside this session, a route from the incremental guides, a route of every net from those guides
+# and a new global route all ended at the same 190 violations (runs/r18_release.rst, runs/r19_eco_route.rst).
+# The database is therefore written here with the old wires, which the new cells no longer match, and
+# flow/scripts/eco_route.tcl routes it in a new process. The estimated slack of every repaired endpoint goes
+# along, so that the routing stage can compare it with the extracted wires.
 set channel [open $flow_dir/eco_estimates.txt w]
 puts $channel "# endpoint hold_slack_ps setup_slack_ps, on the estimated wires of the ECO (written by flow/scripts/eco.tcl)"
 dict for {name figures} $estimated {

@@ -1,9 +1,13 @@
 # Routing of the timing ECO, in an OpenROAD process of its own
 #
-# The ECO stage (flow/scripts/eco.tcl) writes its changed database before any detailed route. Here every signal
-# and clock wire and guide is taken off and the block is routed again from a new global route, with the layer
-# adjustments of the routing stage. On the release database this routed the ECO's changes with 0 violations,
-# where three routes inside the ECO's own session ended at 190 (runs/r18_release.rst).
+# The ECO stage (flow/scripts/eco.tcl) writes its changed database before any detailed route. Here the wires of
+# every signal net and every guide are taken off, and the block is routed again from a new global route with the
+# layer adjustments of the routing stage. The clock nets keep their wires, so that the clock arrivals are the
+# ones the ECO timed; the clock nets that the ECO changed have lost theirs in the ECO's incremental global route
+# and are routed here. On the release database (runs/r19_eco_route.rst) a detailed route that kept every
+# unchanged wire stopped on a pin without access (DRT-1231), in this process as in the ECO's own, and a route of
+# every net with the clock nets too left clock skew at 73.3 ps and 19 pins over the slew limit; this one routed
+# clean with both within their limits.
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage $flow_dir/8_eco_pre.odb
@@ -19,18 +23,27 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Take every wire and guide off
+# Take the signal nets' wires and every guide off
 set stripped 0
+set clock_wires 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+    if {$type eq "CLOCK"} {
+      incr clock_wires
+    } else {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
   }
   $net clearGuides
 }
-puts "eco route: $stripped wires and every guide taken off"
+if {!$clock_wires} {
+  error "no clock net has wires: the database is not the ECO's routed one"
+}
+puts "eco route: $stripped signal wires and every guide taken off, $clock_wires clock nets keep their wires"
 
 # Derate the routing layers as the routing stage does
 set_global_routing_layer_adjustment M2 0.50
