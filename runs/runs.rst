@@ -144,10 +144,20 @@ routed have no overflow or DRC figure.
      - router 0 at routing; 190 after the ECO
      - not measured
      - r18_release
+   * - SLVT tree, ECO routed in its own process with clock wires kept, clean clone of 4fd5688 (r19)
+     - GDS and sign-off: SIGNOFF FAIL, electrical only
+     - +21.4 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers; 12 pins over the slew limit at SS
+     - 8,538.5 (sign-off)
+     - r19_eco_route
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
 r09_rtl_freeze (RTL freeze and the outline), r13_clock_tree (the balanced tree), r14_parasitic_correlation
 (global-route estimate against extraction), r15_bank_row (bank-row density and usage pictures),
 r17_handoff (hand-off views and the timing models against flat timing), r18_release (the SLVT
-tree, the clean run and its ECO, port paths by interface, the partial-sum macros in the workload).
+tree, the clean run and its ECO, port paths by interface, the partial-sum macros in the workload),
+r19_eco_route (the ECO routed in a process of its own, and the release run).

@@ -11,17 +11,17 @@ copies.
 
 **Status: not signed off at this commit.** The last SIGNOFF PASS is the closure run
 (runs/r16_closure.rst, runs/signoff.csv), built with the scripts of commit 3a8b53e and a clock tree
-of LVT buffers. This commit builds the tree of SLVT cells and closes the project's insertion
-target on the routed database, but its first `make signoff` from a clean clone stopped in the ECO
-stage, whose detailed route left 190 violations (runs/r18_release.rst). The table gives the
-figures of the signed-off closure run, with those of the new tree from the clean run of commit
-ede9cb4 where it has them.
+of LVT buffers. One `make signoff` from a clean clone of commit 4fd5688 (SLVT tree, the ECO routed
+in a process of its own) gave SIGNOFF FAIL with only `electrical` failing: 12 pins over the 320 ps
+slew limit at SS, worst 460.7 ps (runs/r19_eco_route.rst). Slack, clocks, ir, drc and the project's
+own scripts passed on that database, the clock insertion included (416.3 ps at SS). The table gives
+the figures of the signed-off closure run, with those of r19 where it has them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | signoff `bench` |
-| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +13.5 ps at SS, hold +9.2 ps at FF (worst of SS, TT, FF), every mode | signoff `slack`, r16 |
-| clock tree | project targets: skew 60 ps, insertion 450 ps at SS | closure run: skew 57.4 ps, latest clock pin 484.7 ps at SS, over the project's 450 ps (r13); clock pin slew 54.9 ps at TT; port registers within 23.4 ps of the mean. SLVT tree of this commit, routed before the ECO: 370.0 to 418.7 ps at SS, skew 48.7 ps, clock pin slew 62.8 ps at TT before the ECO's leaf split (r18) | signoff `clocks`, `scripts/clock_report.tcl`, r13, r18 |
+| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +13.5 ps at SS, hold +9.2 ps at FF (worst of SS, TT, FF), every mode (r16); r19: setup +21.4 ps, hold +10.0 ps | signoff `slack`, r16, r19 |
+| clock tree | project targets: skew 60 ps, insertion 450 ps at SS | closure run: skew 57.4 ps, latest clock pin 484.7 ps at SS, over the project's 450 ps (r13); clock pin slew 54.9 ps at TT; port registers within 23.4 ps of the mean. SLVT tree, final database of r19: 373.9 to 416.3 ps at SS, skew 42.3 ps, clock pin slew 57.1 ps at TT | signoff `clocks`, `scripts/clock_report.tcl`, r13, r19 |
 | cells as placed | about 50,000 (ceiling 100,000) | 65,377 instances without fill, decap and taps: 51,949 after placement, 1,478 clock tree, 11,393 hold buffers | `scripts/count_instances.tcl`, r16 |
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 324.0 x 81.0 um (4.00), 26,244 um2, 53.04% | signoff `goals`, r09 |
 | edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, `scripts/check_abstract.py`, signoff `routing` |
@@ -52,16 +52,16 @@ window are explained: the workload's slices have one group each, which never use
 
 Open:
 
-- The ECO stage does not route on the routed database of the SLVT tree. Its incremental detailed
-  route stops on a pin without access (DRT-1231), and every further route in the ECO's session,
-  from the incremental guides or from a new global route, ended at the same 190 violations. A new
-  global route and detailed route in an OpenROAD process of their own routed the ECO's changes to
-  this database clean (r18), but the stage does not do that yet. Until the stage
-  routes, `make signoff` stops there, and this commit has no signed-off database.
+- Slew on the final database of r19: 12 pins over 320 ps at SS (worst place5486/A, 460.7 ps), on
+  long nets that the ECO's new route drew differently from the routing stage. The ECO's route keeps
+  the clock wires and routes every signal net again from a new global route, because a route that
+  kept the unchanged wires stopped on DRT-1231 or ended at 21 violations (r19). A slew repair after
+  that route is not in the stage yet.
 - One uninterrupted `make signoff` and `make handoff` from a clean checkout with SIGNOFF PASS, and
-  the release run with `signoff run signoff/sennar_drp.toml --release`.
-- The clock insertion target is met on the routed database of the new tree (418.7 ps at SS, r18)
-  but not on a signed-off database, so it stays in signoff/pending with the closure run's 484.7 ps.
+  the release run with `signoff run signoff/sennar_drp.toml --release`. The clean run of r19 built
+  and handed off everything but failed `electrical`.
+- The clock insertion target is met on the final database of r19 (416.3 ps at SS) but not on a
+  signed-off database, so it stays in signoff/pending with the closure run's 484.7 ps.
 - 11,393 hold buffers on the closure run, 17% of the cells, mostly on scan hops between clock
   branches. Ordering the chains by clock leaf is not done (r16).
 - The deck ran on 60 of the die's 297 windows. Further `--seed` draws are not run.
