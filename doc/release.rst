@@ -11,10 +11,10 @@ Status
 
 The closure run signed off with SIGNOFF PASS (runs/r16_closure.rst), with the scripts of commit
 3a8b53e. The flow at the commit that this file is part of builds the clock tree of SLVT cells and
-meets the project's insertion target on its routed database, but its ECO stage has not yet
-routed on that database, so it has no signed-off database (runs/r18_release.rst). The release run, one uninterrupted
-`make signoff` and `make handoff` from a clean checkout of the release commit followed by
-`signoff run signoff/sennar_drp.toml --release`, has not been run. This is a release candidate
+routes the ECO in an OpenROAD process of its own. One `make signoff` from a clean clone of commit
+4fd5688 built every stage and the hand-off folder and gave SIGNOFF FAIL with only `electrical`
+failing (12 pins over the slew limit at SS), so it has no signed-off database
+(runs/r19_eco_route.rst). `signoff run signoff/sennar_drp.toml --release` has not been run. This is a release candidate
 and not release 1.0.
 
 Contents
@@ -83,15 +83,13 @@ Known misses and weaknesses
 
    * - item
      - reason
-   * - release run not done
-     - the clean run of the SLVT tree (commit ede9cb4) stopped in the ECO stage (r18)
-   * - the ECO's detailed route leaves 190 violations on the routed database of the SLVT
-       tree
-     - the same set after every route in the ECO's session, also without the clock leaf split; a
-       new global route in a process of its own routed the same changes clean (r18)
+   * - release run fails sign-off: 12 pins over the 320 ps slew limit at SS, worst 460.7 ps
+     - the ECO's route draws long nets anew (net5487: 22 vias after routing, 125 after the ECO's
+       route); no slew repair after that route yet (r19)
    * - latest clock pin 484.7 ps after the clock port at SS on the signed-off database, over the
        project's 450 ps
-     - LVT tree; the SLVT tree reads 418.7 ps at SS on its routed database before the ECO (r18)
+     - LVT tree; the SLVT tree reads 416.3 ps at SS on the final database of r19, which failed
+       sign-off on slew
    * - 11,393 hold buffers, 17% of the cells
      - scan hops between clock branches; chain order by clock leaf not done (r16)
    * - deck run on 60 of 297 windows
