@@ -32,8 +32,15 @@ routes that database in a new OpenROAD process. Trials ran on the build folder o
    * - the last, then repair_design on its extracted wires and a second detailed route in the
        same process
      - 64,056
-     - check_placement failed after the detailed placement of the repair buffers (DPL-0033); not
-       run further
+     - check_placement failed after the detailed placement of the repair buffers (DPL-0033, one
+       overlap), because a resized cell had been locked in place; not run further
+   * - the same with the resized cells left free to move (extraction in a child process of
+       its own, read back by read_spef; repair_design -slew_margin 10 -match_cell_footprint)
+     - 64,056
+     - repair found 36 slew violations, inserted 30 buffers and resized 2 cells; the second
+       detailed route, incremental in the same process, went 840 to 0 violations in 7 min 1 s
+       (8 threads), 0 antenna nets; flow extraction setup +21.3 ps SS, hold +0.9 ps FF, and 1 pin
+       still over the slew limit (_73984_/B, 377.6 ps at SS); not run through sign-off
 
 Rerouting the clock nets moved the clock arrivals: on the path that missed hold, the psum coarse
 gate's output went from 43.4 to 58.1 ps at FF and one leaf buffer from 46.3 to 63.8 ps, because
@@ -88,8 +95,10 @@ the limit. On the routing stage's wires, 11 of the 12 pins read 178 to 279 ps at
 place5486/A under 150 ps, so a slew margin before the route would not have caught the worst one.
 The flow's own report (`eco_timing.rpt`) lists the same pins.
 
-Open: a repair of slew on the ECO route's extracted wires, with a second detailed route in the same
-OpenROAD process (the trial above failed its placement check), or a route of the ECO's changes
-that keeps the unchanged wires. Not run: the deck with further `--seed` values, `--release`,
+Open: the slew repair of the last trial as a part of `flow/scripts/eco_route.tcl`, repeated until
+no pin is over the limit, with a hold check after it (hold fell from +10.0 to +0.9 ps at FF in that
+trial, and one pin stayed over after one round). The trial shows that a second detailed route in
+the process that ran the first one is incremental and clean, where a detailed route started on a
+database read from disk is not. Not run: the deck with further `--seed` values, `--release`,
 `--record`, `make handoff-compare` and `make port-paths` on this database, the drop maps and the
 layout picture of it.

@@ -56,7 +56,8 @@ Open:
   long nets that the ECO's new route drew differently from the routing stage. The ECO's route keeps
   the clock wires and routes every signal net again from a new global route, because a route that
   kept the unchanged wires stopped on DRT-1231 or ended at 21 violations (r19). A slew repair after
-  that route is not in the stage yet.
+  that route, with a second detailed route in the same process, took the trial to 1 pin over
+  (377.6 ps) in one round (r19), but is not in the stage yet.
 - One uninterrupted `make signoff` and `make handoff` from a clean checkout with SIGNOFF PASS, and
   the release run with `signoff run signoff/sennar_drp.toml --release`. The clean run of r19 built
   and handed off everything but failed `electrical`.
@@ -108,7 +109,7 @@ floorplan gives, the clock report at SS, TT and FF, and the instance count. `mak
 the hand-off folder, `make maps` the bank-row pictures and `make ir-maps` the drop maps from
 sign-off's results. It takes about three hours on 8 threads and runs outside CI. Up to the end
 of routing it took 76 minutes from a clean clone in r18. `make port-paths` writes the table of
-port paths by interface. `.ci/run` took 20 min 23 s on a clean clone of commit d9c0dee with 6 threads.
+port paths by interface. `.ci/run` took 16 min 6 s on a clean clone of commit 274b255 with 6 threads.
 
 ## Layout of the repository
 
