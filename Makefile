@@ -111,7 +111,8 @@ $(FLOW_DIR)/8_eco_pre.odb: $(FLOW_DIR)/7_route.odb FORCE
 		flow/run_tool.sh $(FLOW_DIR)/eco.log $(OPENROAD) flow/scripts/eco.tcl
 
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco_pre.odb FORCE
-	@$(STAGE) $@ $< $(FLOW_DIR)/eco_estimates.txt $(COMMON) flow/scripts/eco_route.tcl constraints/flow.sdc -- \
+	@$(STAGE) $@ $< $(FLOW_DIR)/eco_estimates.txt $(COMMON) flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
+		constraints/flow.sdc -- \
 		flow/run_tool.sh $(FLOW_DIR)/eco_route.log $(OPENROAD) flow/scripts/eco_route.tcl
 
 # Fill, stream and hand-off views

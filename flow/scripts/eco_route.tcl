@@ -126,16 +126,119 @@ if {![design_is_routed -verbose]} {
   error "the ECO's route left nets without wires"
 }
 puts "eco route: 0 DRC violations, 0 antenna nets"
-save_stage 8_eco
+
+# Extract a routed database in a process of its own and time on it
+proc extract_round {name} {
+  set db $::flow_dir/$name.odb
+  set spef $::flow_dir/$name.spef
+  write_db $db
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef RCX_RULES=$::env(RCX_RULES) openroad -no_init \
+    -no_splash -exit -threads $::env(THREADS) $::project_root/flow/scripts/extract.tcl >@stdout 2>@stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Slew, capacitance and fanout violators on the extracted wires
+proc electrical_violators {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+    [sta::max_fanout_violation_count]}]
+}
+
+# Route in detail again and refuse violations, antenna nets and unrouted nets
+proc route_round {round} {
+  set drc_report $::flow_dir/eco_drc_$round.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  utl::redirectStringBegin
+  check_antennas
+  set antenna_log [utl::redirectStringEnd]
+  puts -nonewline $antenna_log
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antennas]} {
+    error "check_antennas gave no count"
+  }
+  if {$violations || $antennas} {
+    error "the detailed route of repair round $round left $violations DRC violations and $antennas antenna nets"
+  }
+  if {![design_is_routed -verbose]} {
+    error "the detailed route of repair round $round left nets without wires"
+  }
+  puts "eco route: repair round $round routed with 0 DRC violations, 0 antenna nets"
+}
+
+# Repair slew on the extracted wires, then place and route the repair incrementally
+# The new route draws long nets anew: on the release database one net went from 22 vias to 125 and 12 pins ended
+# over the slew limit at SS, where before the route the worst of them read under 150 ps (runs/r19_eco_route.rst).
+# No margin set before the route can catch that, so the repair is timed on the extraction of the route itself.
+# Cells whose master is unchanged are locked, so only new buffers and resized cells move; a locked resized cell
+# made the placement check fail with overlaps in a trial. The margin grows each round, because a repaired net's
+# extracted slew came out over its estimate.
+set max_rounds 3
+set round 0
+while 1 {
+  extract_round 8_eco_round$round
+  set count [electrical_violators]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco route: round %d extracted at %s, setup WNS %.1f ps, hold WNS %.1f ps" $round $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts "eco route: round $round has $count slew, capacitance and fanout violators"
+  if {$count == 0 || $round == $max_rounds} {
+    break
+  }
+  incr round
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin [expr {10 * $round}] -cap_margin [expr {10 * $round}] -match_cell_footprint
+  set locked {}
+  set new_cells 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]]} {
+        error "repair round $round added $name, a [$master getName], not a buffer"
+      }
+      incr new_cells
+      continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength [$block getInsts]] - $new_cells != [dict size $masters]} {
+    error "repair round $round removed cells"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  puts "eco route: repair round $round added $new_cells buffers and resized $resized cells"
+  route_round $round
+}
+file copy -force $flow_dir/8_eco_round$round.odb $flow_dir/8_eco.odb
+file copy -force $flow_dir/8_eco_round$round.spef $flow_dir/8_eco.spef
+puts "wrote $flow_dir/8_eco.odb from repair round $round"
 
 # Report timing on the extracted wires
-# The database is written before extraction, because extract_parasitics drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/8_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/8_eco.spef
-}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts [format "eco route: extracted at %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
