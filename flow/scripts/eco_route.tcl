@@ -157,11 +157,31 @@ proc electrical_violators {} {
   return [expr {max($count, $listed)}]
 }
 
+# Nets with two or more pins and no wires
+proc unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # Route in detail again and refuse violations, antenna nets and unrouted nets
+# In a trial the incremental detailed route left four clock nets without wires, though each had its wires and
+# guides when it began, so the detailed route runs up to twice more while nets lack wires.
 proc route_round {round} {
   set drc_report $::flow_dir/eco_drc_$round.rpt
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set unrouted [unrouted_nets]
+    if {![llength $unrouted]} break
+    puts "eco route: repair round $round, detailed route $pass left [llength $unrouted] nets without wires: \
+      [lrange $unrouted 0 9]"
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set channel [open $drc_report]
