@@ -169,9 +169,26 @@ proc unrouted_nets {} {
   return $found
 }
 
+# Give nets new global routes by marking them changed in an incremental global route
+proc reroute_globally {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  foreach name $names {
+    puts "eco route: $name has [llength [[$block findNet $name] getGuides]] guides"
+  }
+}
+
 # Route in detail again and refuse violations, antenna nets and unrouted nets
-# In a trial the incremental detailed route left four clock nets without wires, though each had its wires and
-# guides when it began, so the detailed route runs up to twice more while nets lack wires.
+# The incremental detailed route of the first repair round left four clock nets without wires on the release
+# database, and two more detailed routes left them so (runs/r20_slew_repair.rst). The router read 1,838 fewer
+# guides than in the first route, so such nets are routed globally again before each further detailed route.
 proc route_round {round} {
   set drc_report $::flow_dir/eco_drc_$round.rpt
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -181,6 +198,10 @@ proc route_round {round} {
     if {![llength $unrouted]} break
     puts "eco route: repair round $round, detailed route $pass left [llength $unrouted] nets without wires: \
       [lrange $unrouted 0 9]"
+    foreach name $unrouted {
+      puts "eco route: $name had [llength [[[ord::get_db_block] findNet $name] getGuides]] guides"
+    }
+    reroute_globally $unrouted
   }
   set violations 0
   if {[file exists $drc_report]} {
