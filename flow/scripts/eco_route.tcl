@@ -169,26 +169,12 @@ proc unrouted_nets {} {
   return $found
 }
 
-# Give nets new global routes by marking them changed in an incremental global route
-proc reroute_globally {names} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  foreach name $names {
-    puts "eco route: $name has [llength [[$block findNet $name] getGuides]] guides"
-  }
-}
-
 # Route in detail again and refuse violations, antenna nets and unrouted nets
 # The incremental detailed route of the first repair round left four clock nets without wires on the release
-# database, and two more detailed routes left them so (runs/r20_slew_repair.rst). The router read 1,838 fewer
-# guides than in the first route, so such nets are routed globally again before each further detailed route.
+# database (runs/r20_slew_repair.rst). The clock nets kept their wires from the routing stage, so the global
+# route skipped them and they have no guides, and the detailed router did not route them again once ripped up.
+# A full global route routes only the nets without wires and keeps every other guide, so it runs before each
+# further detailed route.
 proc route_round {round} {
   set drc_report $::flow_dir/eco_drc_$round.rpt
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -198,10 +184,10 @@ proc route_round {round} {
     if {![llength $unrouted]} break
     puts "eco route: repair round $round, detailed route $pass left [llength $unrouted] nets without wires: \
       [lrange $unrouted 0 9]"
+    global_route -congestion_iterations 100
     foreach name $unrouted {
-      puts "eco route: $name had [llength [[[ord::get_db_block] findNet $name] getGuides]] guides"
+      puts "eco route: $name has [llength [[[ord::get_db_block] findNet $name] getGuides]] guides"
     }
-    reroute_globally $unrouted
   }
   set violations 0
   if {[file exists $drc_report]} {
