@@ -10,12 +10,12 @@ Status
 ------
 
 The closure run signed off with SIGNOFF PASS (runs/r16_closure.rst), with the scripts of commit
-3a8b53e. The flow at the commit that this file is part of builds the clock tree of SLVT cells and
-routes the ECO in an OpenROAD process of its own. One `make signoff` from a clean clone of commit
-4fd5688 built every stage and the hand-off folder and gave SIGNOFF FAIL with only `electrical`
-failing (12 pins over the slew limit at SS), so it has no signed-off database
-(runs/r19_eco_route.rst). `signoff run signoff/sennar_drp.toml --release` has not been run. This is a release candidate
-and not release 1.0.
+3a8b53e. The flow at the commit that this file is part of builds the clock tree of SLVT cells,
+routes the ECO in an OpenROAD process of its own and repairs slew on the extraction of that route.
+One `make signoff` of commit b5b675d (runs/r20_slew_repair.rst) built every stage and the
+hand-off folder and gave SIGNOFF FAIL with only `clocks` failing (12 register clock pins over
+60 ps of slew at TT), so it has no signed-off database. `signoff run signoff/sennar_drp.toml
+--release` has not been run. This is a release candidate and not release 1.0.
 
 Contents
 --------
@@ -83,13 +83,16 @@ Known misses and weaknesses
 
    * - item
      - reason
-   * - release run fails sign-off: 12 pins over the 320 ps slew limit at SS, worst 460.7 ps
-     - the ECO's route draws long nets anew (net5487: 22 vias after routing, 125 after the ECO's
-       route); no slew repair after that route yet (r19)
+   * - the run of b5b675d fails sign-off: 12 register clock pins over 60 ps of slew at TT, worst
+       86.7 ps
+     - the slew repair's detailed routes left 10 clock nets without wires, which were routed again
+       from a new global route (r20); the signal slew misses of r19 are closed
+   * - hold +3.3 ps at FF on the run of b5b675d
+     - the slew repair speeds up data paths and no hold repair follows it (r20)
    * - latest clock pin 484.7 ps after the clock port at SS on the signed-off database, over the
        project's 450 ps
      - LVT tree; the SLVT tree reads 416.3 ps at SS on the final database of r19, which failed
-       sign-off on slew
+       sign-off on slew, and 415.1 ps on that of r20, which failed on clock slew
    * - 11,393 hold buffers, 17% of the cells
      - scan hops between clock branches; chain order by clock leaf not done (r16)
    * - deck run on 60 of 297 windows

@@ -153,6 +153,15 @@ routed have no overflow or DRC figure.
      - router 0; deck 0 judged markers; 12 pins over the slew limit at SS
      - 8,538.5 (sign-off)
      - r19_eco_route
+   * - slew repair after the ECO's route, clone of 64c6d66 pulled to b5b675d before the ECO (r20)
+     - GDS and sign-off: SIGNOFF FAIL, clocks only
+     - +22.8 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers; 0 pins over the slew limit; 12 clock pins over 60 ps at TT
+     - 8,545.1 (sign-off)
+     - r20_slew_repair
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -160,4 +169,5 @@ r09_rtl_freeze (RTL freeze and the outline), r13_clock_tree (the balanced tree),
 (global-route estimate against extraction), r15_bank_row (bank-row density and usage pictures),
 r17_handoff (hand-off views and the timing models against flat timing), r18_release (the SLVT
 tree, the clean run and its ECO, port paths by interface, the partial-sum macros in the workload),
-r19_eco_route (the ECO routed in a process of its own, and the release run).
+r19_eco_route (the ECO routed in a process of its own, and the release run), r20_slew_repair
+(the slew repair after the ECO's route).

@@ -11,17 +11,19 @@ copies.
 
 **Status: not signed off at this commit.** The last SIGNOFF PASS is the closure run
 (runs/r16_closure.rst, runs/signoff.csv), built with the scripts of commit 3a8b53e and a clock tree
-of LVT buffers. One `make signoff` from a clean clone of commit 4fd5688 (SLVT tree, the ECO routed
-in a process of its own) gave SIGNOFF FAIL with only `electrical` failing: 12 pins over the 320 ps
-slew limit at SS, worst 460.7 ps (runs/r19_eco_route.rst). Slack, clocks, ir, drc and the project's
-own scripts passed on that database, the clock insertion included (416.3 ps at SS). The table gives
-the figures of the signed-off closure run, with those of r19 where it has them.
+of LVT buffers. The flow now repairs slew on the extraction of the ECO's own route
+(runs/r20_slew_repair.rst). One `make signoff` in a clean clone of commit 64c6d66, pulled to
+commit b5b675d before the ECO's route (the later commits changed only that stage), gave SIGNOFF
+FAIL with only `clocks` failing: 12 register clock pins over sign-off's 60 ps clock slew at TT,
+worst 86.7 ps, on clock nets that the repair's detailed route had to route again. Slew,
+capacitance, slack, ir, drc and the other checks passed. The table gives the figures of the
+signed-off closure run, with those of r19 and r20 where they have them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | signoff `bench` |
-| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +13.5 ps at SS, hold +9.2 ps at FF (worst of SS, TT, FF), every mode (r16); r19: setup +21.4 ps, hold +10.0 ps | signoff `slack`, r16, r19 |
-| clock tree | project targets: skew 60 ps, insertion 450 ps at SS | closure run: skew 57.4 ps, latest clock pin 484.7 ps at SS, over the project's 450 ps (r13); clock pin slew 54.9 ps at TT; port registers within 23.4 ps of the mean. SLVT tree, final database of r19: 373.9 to 416.3 ps at SS, skew 42.3 ps, clock pin slew 57.1 ps at TT | signoff `clocks`, `scripts/clock_report.tcl`, r13, r19 |
+| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +13.5 ps at SS, hold +9.2 ps at FF (worst of SS, TT, FF), every mode (r16); r19: setup +21.4 ps, hold +10.0 ps; r20: setup +22.8 ps, hold +3.3 ps | signoff `slack`, r16, r19, r20 |
+| clock tree | project targets: skew 60 ps, insertion 450 ps at SS | closure run: skew 57.4 ps, latest clock pin 484.7 ps at SS, over the project's 450 ps (r13); clock pin slew 54.9 ps at TT; port registers within 23.4 ps of the mean. SLVT tree, final database of r19: 373.9 to 416.3 ps at SS, skew 42.3 ps, clock pin slew 57.1 ps at TT; r20: 373.4 to 415.1 ps at SS, skew 41.7 ps, clock pin slew 86.7 ps at TT on 12 pins, over sign-off's 60 ps | signoff `clocks`, `scripts/clock_report.tcl`, r13, r19, r20 |
 | cells as placed | about 50,000 (ceiling 100,000) | 65,377 instances without fill, decap and taps: 51,949 after placement, 1,478 clock tree, 11,393 hold buffers | `scripts/count_instances.tcl`, r16 |
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 324.0 x 81.0 um (4.00), 26,244 um2, 53.04% | signoff `goals`, r09 |
 | edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, `scripts/check_abstract.py`, signoff `routing` |
@@ -43,7 +45,8 @@ the self-checking testbench (12 runs), coverage and mutants in CI, the constrain
 modes, synthesis, the 4:1 floorplan, scan, power grid, placement, the clock tree balanced on the
 timer's arrivals (r13) and built of SLVT cells (r18), routing with margins set from the measured
 estimate-to-extraction gap (r14), and on the closure run the ECO, fill, the stream and the
-hand-off folder (`make handoff`, r17).
+hand-off folder (`make handoff`, r17). Signal slew and capacitance pass on the final database of
+r20, where a repair after the ECO's route cleared the 12 pins of r19.
 The closure run signed off (SIGNOFF PASS, r16), and the project's own scripts passed on it except
 the clock report's insertion target. The partial-sum macros' idle enables in the workload's power
 window are explained: the workload's slices have one group each, which never uses the macros
@@ -52,17 +55,21 @@ window are explained: the workload's slices have one group each, which never use
 
 Open:
 
-- Slew on the final database of r19: 12 pins over 320 ps at SS (worst place5486/A, 460.7 ps), on
-  long nets that the ECO's new route drew differently from the routing stage. The ECO's route keeps
-  the clock wires and routes every signal net again from a new global route, because a route that
-  kept the unchanged wires stopped on DRT-1231 or ended at 21 violations (r19). A slew repair after
-  that route, with a second detailed route in the same process, took the trial to 1 pin over
-  (377.6 ps) in one round (r19), but is not in the stage yet.
+- Clock pin slew on the final database of r20: 12 pins over 60 ps at TT, worst 86.7 ps
+  (u_fill.beat_data[106], on clknet_delay_422). The slew repair after the ECO's route closed the
+  signal slew of r19 (12 pins over 320 ps at SS, now none) in two rounds, but the incremental
+  detailed routes of the rounds left 4 and then 6 clock nets without wires, and those were routed
+  again from a new global route. The same pin read 57.1 ps with its old wires in r19. The next
+  attempt keeps the clock wires through the repair (r20). The miss stands in signoff/pending
+  (rows `sennar_drp:clocks:slew/*/TT`). The run of r20 was made before the rows were added and
+  ended in SIGNOFF FAIL. No sign-off run with the rows has been made.
+- Hold at FF is +3.3 ps on the final database of r20, against +10.0 ps before the slew repair.
+  It passes, and no hold repair follows the slew repair.
 - One uninterrupted `make signoff` and `make handoff` from a clean checkout with SIGNOFF PASS, and
-  the release run with `signoff run signoff/sennar_drp.toml --release`. The clean run of r19 built
-  and handed off everything but failed `electrical`.
-- The clock insertion target is met on the final database of r19 (416.3 ps at SS) but not on a
-  signed-off database, so it stays in signoff/pending with the closure run's 484.7 ps.
+  the release run with `signoff run signoff/sennar_drp.toml --release`. The run of r20 built and
+  handed off everything but failed `clocks`.
+- The clock insertion target is met on the final databases of r19 (416.3 ps at SS) and r20
+  (415.1 ps) but not on a signed-off database, so it stays in signoff/pending with the closure run's 484.7 ps.
 - 11,393 hold buffers on the closure run, 17% of the cells, mostly on scan hops between clock
   branches. Ordering the chains by clock leaf is not done (r16).
 - The deck ran on 60 of the die's 297 windows. Further `--seed` draws are not run.
@@ -109,7 +116,7 @@ floorplan gives, the clock report at SS, TT and FF, and the instance count. `mak
 the hand-off folder, `make maps` the bank-row pictures and `make ir-maps` the drop maps from
 sign-off's results. It takes about three hours on 8 threads and runs outside CI. Up to the end
 of routing it took 76 minutes from a clean clone in r18. `make port-paths` writes the table of
-port paths by interface. `.ci/run` took 16 min 6 s on a clean clone of commit 274b255 with 6 threads.
+port paths by interface. `.ci/run` took 17 min 39 s on a clean clone of commit b5b675d with 6 threads.
 
 ## Layout of the repository
 
