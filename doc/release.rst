@@ -95,8 +95,9 @@ Known misses and weaknesses
        sign-off on slew, and 415.1 ps on that of r20, which failed on clock slew
    * - 11,393 hold buffers, 17% of the cells
      - scan hops between clock branches; chain order by clock leaf not done (r16)
-   * - deck run on 60 of 297 windows
-     - further `--seed` draws not run
+   * - deck run on 60 of 297 windows a draw
+     - on the database of b5b675d the default draw and seeds 2 and 3 gave 0 judged markers (r20);
+       the windows that the three draws cover together are not reported
    * - minimum clock-to-output of the timing models 8 to 13 ps later than flat timing at FF
      - one delay an arc, taken from the late paths (r17)
    * - SRAM timing and power from typical-only views

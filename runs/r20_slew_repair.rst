@@ -144,8 +144,37 @@ Open, in this order:
   clock nets.
 - Hold at FF is +3.3 ps after the repair, against +10.0 ps before it. It passes, with little
   margin.
-- `--release`, `--record`, the deck with further `--seed` values, `make handoff-compare`,
-  `make port-paths` and the drop maps were not run on this database.
+- `--release`, `--record`, `make handoff-compare`, `make port-paths` and the drop maps were not
+  run on this database.
+
+The deck ran twice more on this database, each with a seed of its own and its own output folder
+(`signoff run signoff/sennar_drp.toml --only drc --seed 2` and `--seed 3`, 3 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows drawn
+     - judged markers
+     - markers in rules that stock blocks break too
+   * - default (inside `make signoff`)
+     - 60 of 297
+     - 0
+     - 257,087 in 19 rules
+   * - 2
+     - 60 of 297
+     - 0
+     - 257,671 in 18 rules
+   * - 3
+     - 60 of 297
+     - 0
+     - 258,314 in 19 rules
+
+The counts of the stock-block rules differ between the seeds, so each seed drew other windows.
+Sign-off does not report which windows each draw covered, so the share of the die covered by the
+three draws together is not known.
+
+CI (`.ci/run` on a clean clone of e0e6591, 6 threads, empty home folder) passed in 15 min 33 s.
 
 `runs/layout.png` is now drawn from the final database of this run by `scripts/layout_cells.tcl`
 and `scripts/layout_image.py`.

@@ -28,7 +28,7 @@ signed-off closure run, with those of r19 and r20 where they have them.
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 324.0 x 81.0 um (4.00), 26,244 um2, 53.04% | signoff `goals`, r09 |
 | edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, `scripts/check_abstract.py`, signoff `routing` |
 | static IR drop | 3% at 1.25 times full load (2.4% per rail at full load) | 2.20% (VDD), 1.92% (VSS) | signoff `ir` |
-| DRC | no class of error beyond a stock block's | 0 judged markers in 60 of 297 windows | signoff `drc` |
+| DRC | no class of error beyond a stock block's | 0 judged markers in 60 of 297 windows (r16); r20: 0 on the default draw and on seeds 2 and 3 | signoff `drc`, r16, r20 |
 | SLVT share | at most 32% of instances | 7.3% | `scripts/check_cells.tcl` |
 | flops behind clock gates | at least 90% | 93.6% | `scripts/check_cells.tcl` |
 | idle and quarter-load power | at most 15% and 40% of full load | 7.4% and 32.5% of 27.17 mW (standard cells at TT) | `scripts/power/run.sh` |
@@ -72,7 +72,9 @@ Open:
   (415.1 ps) but not on a signed-off database, so it stays in signoff/pending with the closure run's 484.7 ps.
 - 11,393 hold buffers on the closure run, 17% of the cells, mostly on scan hops between clock
   branches. Ordering the chains by clock leaf is not done (r16).
-- The deck ran on 60 of the die's 297 windows. Further `--seed` draws are not run.
+- The deck runs on 60 of the die's 297 windows a draw. On the final database of r20 it passed with
+  0 judged markers on the default draw and on seeds 2 and 3, but how many windows the three draws
+  cover together is not reported.
 - The timing models put the minimum clock-to-output 8 to 13 ps later than flat timing at FF, so
   hold on the block's outputs reads optimistic by that much at the NPU level (r17).
 - The full-load power has no dynamic power of the partial-sum macros, because the sustained
@@ -116,7 +118,7 @@ floorplan gives, the clock report at SS, TT and FF, and the instance count. `mak
 the hand-off folder, `make maps` the bank-row pictures and `make ir-maps` the drop maps from
 sign-off's results. It takes about three hours on 8 threads and runs outside CI. Up to the end
 of routing it took 76 minutes from a clean clone in r18. `make port-paths` writes the table of
-port paths by interface. `.ci/run` took 17 min 39 s on a clean clone of commit b5b675d with 6 threads.
+port paths by interface. `.ci/run` took 15 min 33 s on a clean clone of commit e0e6591 with 6 threads.
 
 ## Layout of the repository
 
