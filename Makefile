@@ -102,7 +102,8 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 
 # Timing ECO on the routed database
 # The changes are made in one OpenROAD process and routed in another, since they routed clean only from a new
-# global route in a process of its own, with the clock wires kept (runs/r19_eco_route.rst).
+# global route in a process of its own, with the clock wires kept (runs/r19_eco_route.rst). Each slew repair
+# round after the route runs in a process of its own too (flow/eco_route.sh, runs/r21_eco_rounds.rst).
 eco: $(FLOW_DIR)/8_eco.odb
 
 $(FLOW_DIR)/8_eco_pre.odb: $(FLOW_DIR)/7_route.odb FORCE
@@ -111,9 +112,9 @@ $(FLOW_DIR)/8_eco_pre.odb: $(FLOW_DIR)/7_route.odb FORCE
 		flow/run_tool.sh $(FLOW_DIR)/eco.log $(OPENROAD) flow/scripts/eco.tcl
 
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco_pre.odb FORCE
-	@$(STAGE) $@ $< $(FLOW_DIR)/eco_estimates.txt $(COMMON) flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
-		constraints/flow.sdc -- \
-		flow/run_tool.sh $(FLOW_DIR)/eco_route.log $(OPENROAD) flow/scripts/eco_route.tcl
+	@$(STAGE) $@ $< $(FLOW_DIR)/eco_estimates.txt $(COMMON) flow/eco_route.sh flow/scripts/eco_route.tcl \
+		flow/scripts/eco_round.tcl flow/scripts/eco_procs.tcl flow/scripts/extract.tcl constraints/flow.sdc -- \
+		flow/run_tool.sh $(FLOW_DIR)/eco_route.log flow/eco_route.sh $(OPENROAD)
 
 # Fill, stream and hand-off views
 # The stream needs KLayout's Python module, which the interpreter in PYTHON_EXE carries.

@@ -1,0 +1,171 @@
+# One slew repair round of the ECO route, in an OpenROAD process of its own
+#
+# usage: ECO_ROUND=n openroad -exit eco_round.tcl, run by flow/eco_route.sh
+# Reads 8_eco_round<n>.odb and its extraction. With slew or capacitance violators left and rounds to go, it
+# repairs them, places and routes the repair incrementally and writes and extracts 8_eco_round<n+1>.odb;
+# else it writes 8_eco.odb from round n with the ECO's timing report. 8_eco_round<n>.status says which.
+#
+# Why a round runs in a process of its own: the clock nets keep their wires from the routing stage and have no
+# guides, since a global route skips nets with wires. On the release database a second detailed route in the
+# process that had routed the ECO left four clock nets without wires in the first round and six in the second,
+# and routed again from a new global route, one of them clocked 12 pins over the clock slew limit at TT
+# (runs/r20_slew_repair.rst). The first detailed route in a process read from disk lost no net there
+# (runs/r21_eco_rounds.rst).
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+if {![info exists ::env(ECO_ROUND)] || ![string is digit -strict $::env(ECO_ROUND)]} {
+  error "eco_round.tcl needs ECO_ROUND, a round number"
+}
+set round $::env(ECO_ROUND)
+set max_rounds 3
+set status_file $flow_dir/8_eco_round$round.status
+file delete $status_file
+load_stage $flow_dir/8_eco_round$round.odb
+set_parasitics
+set ::clock_tree_built 1
+read_constraints $project_root/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/8_eco_round$round.spef
+}
+set block [ord::get_db_block]
+
+# Time the round on its extraction
+set count [electrical_violators]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "eco route: round %d extracted at %s, setup WNS %.1f ps, hold WNS %.1f ps" $round $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts "eco route: round $round has $count slew and capacitance violators"
+
+if {$count && $round < $max_rounds} {
+  # Repair slew on the extracted wires, then place and route the repair incrementally
+  # The new route draws long nets anew: on the release database one net went from 22 vias to 125 and 12 pins
+  # ended over the slew limit at SS, where before the route the worst of them read under 150 ps
+  # (runs/r19_eco_route.rst). No margin set before the route can catch that, so the repair is timed on the
+  # extraction of the route itself. Cells whose master is unchanged are locked, so only new buffers and resized
+  # cells move; a locked resized cell made the placement check fail with overlaps in a trial. The margin grows
+  # each round, because a repaired net's extracted slew came out over its estimate.
+  set next [expr {$round + 1}]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin [expr {10 * $next}] -cap_margin [expr {10 * $next}] -match_cell_footprint
+  set locked {}
+  set new_cells 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]]} {
+        error "repair round $next added $name, a [$master getName], not a buffer"
+      }
+      incr new_cells
+      continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength [$block getInsts]] - $new_cells != [dict size $masters]} {
+    error "repair round $next removed cells"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  puts "eco route: repair round $next added $new_cells buffers and resized $resized cells"
+
+  # Route in detail
+  # Should nets be left without wires, a full global route, which routes only the nets without wires and keeps
+  # every other guide, runs before a further detailed route.
+  set drc_report $flow_dir/eco_drc_$next.rpt
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set unrouted [unrouted_nets]
+    puts "eco route: repair round $next, detailed route $pass left [llength $unrouted] nets without wires\
+      [lrange $unrouted 0 9]"
+    if {![llength $unrouted]} break
+    global_route -congestion_iterations 100
+  }
+  check_route "the detailed route of repair round $next" $drc_report
+  puts "eco route: repair round $next routed with 0 DRC violations, 0 antenna nets"
+  extract_db 8_eco_round$next
+  set channel [open $status_file w]
+  puts $channel repaired
+  close $channel
+  puts "eco route: wrote $flow_dir/8_eco_round$next.odb and its extraction"
+  exit
+}
+
+# The last round: write it as the ECO's database and report its timing
+file copy -force $flow_dir/8_eco_round$round.odb $flow_dir/8_eco.odb
+file copy -force $flow_dir/8_eco_round$round.spef $flow_dir/8_eco.spef
+puts "wrote $flow_dir/8_eco.odb from repair round $round"
+# Report timing on the extracted wires
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "eco route: extracted at %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+# Write the timing report
+set report $flow_dir/eco_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Compare the repaired endpoints with their estimates
+set rows {}
+set channel [open $flow_dir/eco_estimates.txt]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  if {[llength $line] != 3} {
+    error "eco_estimates.txt: cannot read '$line'"
+  }
+  lassign $line name hold setup
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "eco_estimates.txt: no pin or port $name"
+  }
+  set hold_now [get_property $pin slack_min]
+  set setup_now [get_property $pin slack_max]
+  lappend rows [list $name $hold $hold_now [expr {$hold_now - $hold}] $setup $setup_now [expr {$setup_now - $setup}]]
+}
+close $channel
+set rows [lsort -real -index 3 $rows]
+set channel [open $report a]
+puts $channel "\nEndpoints repaired for hold, slack in ps on estimated and on extracted wires\n"
+puts $channel [format "%-64s %9s %9s %7s %9s %9s %7s" endpoint hold_est hold_ext move setup_est setup_ext move]
+foreach row $rows {
+  puts $channel [format "%-64s %9.1f %9.1f %7.1f %9.1f %9.1f %7.1f" {*}$row]
+}
+close $channel
+if {[llength $rows]} {
+  set setup_moves [lsort -real [lmap row $rows {lindex $row 6}]]
+  puts [format "eco route: %d repaired endpoints, extracted minus estimated slack: hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+    [llength $rows] [lindex $rows 0 3] [lindex $rows end 3] [lindex $setup_moves 0] [lindex $setup_moves end]]
+}
+set channel [open $status_file w]
+puts $channel "final $count"
+close $channel
