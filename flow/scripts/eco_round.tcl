@@ -53,8 +53,29 @@ if {$count && $round < $max_rounds} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # The cells on clock nets are kept as they are
+  # In a probe of round 2 repair_design resized u_fill.beat_data[97], a register on clknet_delay_422, from SDFHx1
+  # to SDFHx2, and the clock pin slew of the net's other registers rose from 57.1 ps (r19) to 60.9 ps at TT, over
+  # sign-off's 60 ps (runs/r21_eco_rounds.rst). Their output nets can still be buffered.
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        dict set kept [$inst getName] $inst
+      }
+    }
+  }
+  foreach inst [dict values $kept] {
+    $inst setDoNotTouch 1
+  }
   global_route -start_incremental
   repair_design -slew_margin [expr {10 * $next}] -cap_margin [expr {10 * $next}] -match_cell_footprint
+  foreach inst [dict values $kept] {
+    $inst setDoNotTouch 0
+  }
+  puts "eco route: repair round $next kept the [dict size $kept] cells on clock nets"
   set locked {}
   set new_cells 0
   set resized 0
@@ -69,6 +90,9 @@ if {$count && $round < $max_rounds} {
       continue
     }
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {[dict exists $kept $name]} {
+        error "repair round $next resized $name on a clock net"
+      }
       incr resized
       continue
     }
