@@ -53,29 +53,34 @@ if {$count && $round < $max_rounds} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  # The cells on clock nets are kept as they are
+  # The registers, clock gates and macros on clock nets keep their masters
   # In a probe of round 2 repair_design resized u_fill.beat_data[97], a register on clknet_delay_422, from SDFHx1
   # to SDFHx2, and the clock pin slew of the net's other registers rose from 57.1 ps (r19) to 60.9 ps at TT, over
-  # sign-off's 60 ps (runs/r21_eco_rounds.rst). Their output nets can still be buffered.
+  # sign-off's 60 ps (runs/r21_eco_rounds.rst). Every size and flavour of their cell families is barred from the
+  # repair, so their output nets are buffered instead. set_dont_touch on the cells would bar buffers before their
+  # inputs too (RSZ-3006 on a macro's data pin in a trial).
   set kept {}
+  set families {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![$inst isDoNotTouch]} {
-        dict set kept [$inst getName] $inst
+      set master [[$inst getMaster] getName]
+      if {[$inst isBlock] || [regexp {^(BUF|INV|HB|CKINV)} $master]} continue
+      if {![regexp {^(.*x)\d+(p\d+)?(f)?_ASAP7_75t_(L|R|SL|SRAM)$} $master -> family]} {
+        error "repair round $next: cannot name the cell family of $master ([$inst getName])"
       }
+      dict set kept [$inst getName] 1
+      dict set families $family 1
     }
   }
-  foreach inst [dict values $kept] {
-    $inst setDoNotTouch 1
-  }
+  set barred [get_lib_cells [lmap family [dict keys $families] {string cat */ $family *_ASAP7_75t_*}]]
+  set_dont_use $barred
+  puts "eco route: repair round $next bars [llength $barred] cells of the families [lsort [dict keys $families]],\
+    the masters of [dict size $kept] cells on clock nets"
   global_route -start_incremental
   repair_design -slew_margin [expr {10 * $next}] -cap_margin [expr {10 * $next}] -match_cell_footprint
-  foreach inst [dict values $kept] {
-    $inst setDoNotTouch 0
-  }
-  puts "eco route: repair round $next kept the [dict size $kept] cells on clock nets"
   set locked {}
   set new_cells 0
   set resized 0
@@ -91,7 +96,7 @@ if {$count && $round < $max_rounds} {
     }
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
       if {[dict exists $kept $name]} {
-        error "repair round $next resized $name on a clock net"
+        error "repair round $next resized $name, a cell on a clock net"
       }
       incr resized
       continue
