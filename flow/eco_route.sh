@@ -3,8 +3,9 @@
 #
 # usage: eco_route.sh OPENROAD_COMMAND...
 # flow/scripts/eco_route.tcl routes the ECO and writes round 0; flow/scripts/eco_round.tcl then runs once a
-# round, until a round is left without violators or the last round is reached, and writes 8_eco.odb. A second
-# detailed route in one process left clock nets without wires (runs/r20_slew_repair.rst).
+# round, until a round is left without slew, capacitance or hold violators or the last round is reached, and
+# writes 8_eco.odb. A second detailed route in one process left clock nets without wires
+# (runs/r20_slew_repair.rst).
 set -euo pipefail
 
 rm -f "$FLOW_DIR"/8_eco_round*.status "$FLOW_DIR/8_eco.odb" "$FLOW_DIR/8_eco.spef"
@@ -23,7 +24,7 @@ while :; do
         final\ *) break ;;
         *) echo "eco route: round $round wrote the status '$status'" >&2; exit 1 ;;
     esac
-    if [ $round -gt 3 ]; then
+    if [ $round -gt 4 ]; then
         echo "eco route: round $round is past the last round" >&2
         exit 1
     fi
@@ -32,4 +33,4 @@ if [ ! -f "$FLOW_DIR/8_eco.odb" ]; then
     echo "eco route: no 8_eco.odb was written" >&2
     exit 1
 fi
-echo "eco route: $status slew and capacitance violators after round $round"
+echo "eco route: round $round is the last, with ${status#final } slew and capacitance violators"

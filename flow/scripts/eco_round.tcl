@@ -1,16 +1,17 @@
-# One slew repair round of the ECO route, in an OpenROAD process of its own
+# One repair round of the ECO route, in an OpenROAD process of its own
 #
 # usage: ECO_ROUND=n openroad -exit eco_round.tcl, run by flow/eco_route.sh
-# Reads 8_eco_round<n>.odb and its extraction. With slew or capacitance violators left and rounds to go, it
-# repairs them, places and routes the repair incrementally and writes and extracts 8_eco_round<n+1>.odb;
-# else it writes 8_eco.odb from round n with the ECO's timing report. 8_eco_round<n>.status says which.
+# Reads 8_eco_round<n>.odb and its extraction. With slew or capacitance violators or a hold miss left and rounds
+# to go, it repairs slew and hold, places and routes the repair incrementally and writes and extracts
+# 8_eco_round<n+1>.odb; else it writes 8_eco.odb from round n with the ECO's timing report.
+# 8_eco_round<n>.status says which.
 #
-# Why a round runs in a process of its own: the clock nets keep their wires from the routing stage and have no
-# guides, since a global route skips nets with wires. On the release database a second detailed route in the
-# process that had routed the ECO left four clock nets without wires in the first round and six in the second,
-# and routed again from a new global route, one of them clocked 12 pins over the clock slew limit at TT
-# (runs/r20_slew_repair.rst). The first detailed route in a process read from disk lost no net there
-# (runs/r21_eco_rounds.rst).
+# Each round runs in a process of its own, and the clock nets keep the routing stage's guides with their wires
+# (flow/scripts/eco_route.tcl). When the rounds ran in the process that had routed the ECO, with the clock nets'
+# guides taken off, their detailed routes left four clock nets without wires in the first round and six in the
+# second; routed again from a new global route, one of them clocked 12 pins over the clock slew limit at TT
+# (runs/r20_slew_repair.rst). In a process of its own and still without the guides, round 1 lost no net and
+# round 2 lost two; with the guides, round 2 lost none (runs/r21_eco_rounds.rst).
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -18,7 +19,14 @@ if {![info exists ::env(ECO_ROUND)] || ![string is digit -strict $::env(ECO_ROUN
   error "eco_round.tcl needs ECO_ROUND, a round number"
 }
 set round $::env(ECO_ROUND)
-set max_rounds 3
+set max_rounds 4
+# Hold repair in a round
+# A trial of round 2 (runs/r21_eco_rounds.rst) buffered the scan output net of u_psum.a_tag[9] for slew, and the
+# scan hop from it to u_tilebuf.bank_data[487] read -0.8 ps of hold at FF on the extraction of that round,
+# against +10.0 ps before. So every repair round repairs hold as well, and a round with a hold miss at either
+# corner repairs even without slew violators.
+set hold_margin 5.0
+set setup_margin 10.0
 set status_file $flow_dir/8_eco_round$round.status
 file delete $status_file
 load_stage $flow_dir/8_eco_round$round.odb
@@ -33,14 +41,18 @@ set block [ord::get_db_block]
 
 # Time the round on its extraction
 set count [electrical_violators]
+set hold_wns {}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  lappend hold_wns $hold
   puts [format "eco route: round %d extracted at %s, setup WNS %.1f ps, hold WNS %.1f ps" $round $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] $hold]
 }
-puts "eco route: round $round has $count slew and capacitance violators"
+set hold_wns [tcl::mathfunc::min {*}$hold_wns]
+puts [format "eco route: round %d has %d slew and capacitance violators, hold WNS %.1f ps" $round $count $hold_wns]
 
-if {$count && $round < $max_rounds} {
+if {($count || $hold_wns < 0) && $round < $max_rounds} {
   # Repair slew on the extracted wires, then place and route the repair incrementally
   # The new route draws long nets anew: on the release database one net went from 22 vias to 125 and 12 pins
   # ended over the slew limit at SS, where before the route the worst of them read under 150 ps
@@ -80,7 +92,10 @@ if {$count && $round < $max_rounds} {
   puts "eco route: repair round $next bars [llength $barred] cells of the families [lsort [dict keys $families]],\
     the masters of [dict size $kept] cells on clock nets"
   global_route -start_incremental
-  repair_design -slew_margin [expr {10 * $next}] -cap_margin [expr {10 * $next}] -match_cell_footprint
+  if {$count} {
+    repair_design -slew_margin [expr {10 * $next}] -cap_margin [expr {10 * $next}] -match_cell_footprint
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   set locked {}
   set new_cells 0
   set resized 0
