@@ -151,12 +151,13 @@ def read_voltages(path):
             if len(fields) != 6:
                 raise Failure(f"{path}:{number}: cannot parse '{line.rstrip()}'")
             try:
-                x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
-            except ValueError:
+                x, y = float(fields[3]), float(fields[4])
+                volts, resolution = figure(fields[5])
+            except (ValueError, IndexError):
                 raise Failure(f"{path}:{number}: cannot parse '{line.rstrip()}'")
             if not fields[0] or not fields[1] or volts != volts:
                 raise Failure(f"{path}:{number}: cannot parse '{line.rstrip()}'")
-            nodes.append((fields[0].replace("\\", ""), fields[1], fields[2], x, y, volts))
+            nodes.append((fields[0].replace("\\", ""), fields[1], fields[2], x, y, volts, resolution))
     if not nodes:
         raise Failure(f"{path} holds no nodes")
     return nodes
@@ -213,11 +214,14 @@ def analyse(ir_dir, net, sources_path, units, die):
     percent = 100.0 * worst_drop / volts
 
     # Compare with the figures that the report prints
+    # Each side is rounded: the report to its printed digits, the node's voltage to the digits of the file
+    # (1 uV). A worst drop of 13.545 mV in the file is 1.935% of 0.7 V, and the report printed 1.93%.
+    node_resolution = nodes[worst][6]
     printed, tolerance = log["worst"]
-    if abs(worst_drop - printed) > tolerance:
+    if abs(worst_drop - printed) > tolerance + node_resolution:
         raise Failure(f"{net}: worst drop {worst_drop * 1e3:.3f} mV from the nodes, {printed * 1e3:.3f} mV in the report")
     printed, tolerance = log["percent"]
-    if abs(percent - printed) > tolerance:
+    if abs(percent - printed) > tolerance + 100.0 * node_resolution / volts:
         raise Failure(f"{net}: worst drop {percent:.3f}% from the nodes, {printed}% in the report")
 
     # Check the nodes and bumps against the die
