@@ -10,8 +10,8 @@ region stream, status and test pins on the west edge. The abstract blocks every 
 M9 over the whole block, as the stock abstract does. Route nothing over the block, and join its
 supplies only at its bump pads.
 
-Several figures below depend on the layout. They come from the closure run that passed sign-off,
-in the run record *Closure run on the 4:1 outline* (r16), on the 324.0 x 81.0 um die.
+Several figures below depend on the layout. They come from the release run that passed sign-off,
+in the run record *Repair rounds that keep the clock nets* (r21), on the 324.0 x 81.0 um die.
 
 Clock
 -----
@@ -44,7 +44,8 @@ Drive `clk` at the period of each mode below. Every port is synchronous to the r
      - 938 ps
 
 The clock tree inside the block presents the following insertion delay from the `clk` pin to its
-registers and SRAM clock pins (r16). The arrival of each pin is midway between its early and late arrival.
+registers and SRAM clock pins (r21, `scripts/clock_report.tcl`; the port registers from sign-off's
+`clocks` check). The arrival of each pin is midway between its early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -57,28 +58,28 @@ registers and SRAM clock pins (r16). The arrival of each pin is midway between i
      - port registers, farthest from the mean
    * - SS
      - 0.63 V, 100 C
-     - 451 ps
-     - 427 ps
-     - 485 ps
-     - 16.7 ps
+     - 391 ps
+     - 375 ps
+     - 418 ps
+     - 19.1 ps
    * - TT
      - 0.70 V, 25 C
-     - 334 ps
-     - 313 ps
-     - 366 ps
-     - 18.2 ps
+     - 301 ps
+     - 286 ps
+     - 324 ps
+     - 19.9 ps
    * - FF
      - 0.77 V, 0 C
-     - 268 ps
-     - 250 ps
-     - 299 ps
-     - 23.4 ps
+     - 254 ps
+     - 239 ps
+     - 275 ps
+     - 21.5 ps
 
 Balance the chip's tree as if the `clk` pin were a sink with the mean arrival as its insertion
 delay, so that the clock reaches `clk` that much earlier than the registers on the other side of
 the ports. The remaining offset of each port register is carried by the timing models. Sign-off
-holds the port registers within 5% of the period (46.9 ps) of the mean, and in r16 all 604 port
-registers lie within 23.4 ps of it.
+holds the port registers within 5% of the period (46.9 ps) of the mean, and in r21 all 604 port
+registers lie within 21.5 ps of it.
 
 Port budgets
 ------------
@@ -219,23 +220,23 @@ Below them the block has straps on M5 to M8 and rails on M1 and M2 of its own.
 The specification allows a static drop of 3% per rail at 1.25 times full-load power. Sign-off
 measures the block's drop at the workload's power with ideal supplies at the straps inside the
 pads, so any drop in the bumps, the package and the chip's grid adds to it. The block drew
-117.2 mW at TT on the workload (r16).
+119.2 mW at TT on the workload (r21).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop at the workload's power (r16)
+     - drop at the workload's power (r21)
      - drop at 1.25 times that power
      - left of the 3% for the chip
    * - VDD
-     - 2.20% (15.4 mV)
-     - 2.75% (19.3 mV)
-     - 0.25% (1.7 mV)
+     - 2.22% (15.5 mV)
+     - 2.78% (19.4 mV)
+     - 0.22% (1.6 mV)
    * - VSS
-     - 1.92% (13.4 mV)
-     - 2.40% (16.8 mV)
-     - 0.60% (4.2 mV)
+     - 1.94% (13.5 mV)
+     - 2.42% (16.9 mV)
+     - 0.58% (4.1 mV)
 
 The worst points are at the partial-sum SRAMs at the east end of the north edge.
 
@@ -273,7 +274,7 @@ cycles. No mode times the capture cycle itself. The functional paths that it use
 func.
 
 A shift simulation of the final netlist loads three patterns through every chain and checks every
-flop and every output bit. It passed on the final netlist of r16.
+flop and every output bit. It passed on the final netlist of r21.
 
 Memory BIST
 -----------
@@ -305,7 +306,7 @@ results, so the ports show that some SRAM failed but not which.
 The testbench runs the BIST on good SRAMs (`mbist_fail` = 0) and with bit 5 of word 3 of the
 offset store forced to 1 (`mbist_fail` = 1), each finishing after the same number of cycles. It
 also cuts a BIST short with a reset of minimum length, runs it again in full and then runs
-regions. Sign-off runs these cases on the final netlist too, and they passed in r16.
+regions. Sign-off runs these cases on the final netlist too, and they passed in r21.
 
 Hand-off files
 --------------
@@ -323,29 +324,29 @@ netlist and parasitics, and must give the slacks of the source constraints.
      - latest build
    * - `sennar_drp.gds`
      - layout with fill and decap cells, streamed by `make gds`
-     - r16
+     - r21
    * - `sennar_drp.lef`
      - abstract with the signal pins on their edges, the supply pins on the M9 strap groups and
        every layer blocked over the block
-     - r16
+     - r21
    * - `sennar_drp.v`
      - netlist with the scan chains, without fill, decap and tap cells
-     - r16
+     - r21
    * - `sennar_drp.spef`
      - parasitics of the routed wires, extracted with the platform's one set of RC rules
-     - r16
+     - r21
    * - `sennar_drp_func.sdc`, `sennar_drp_shift.sdc`, `sennar_drp_mbist.sdc`
      - constraints of each mode with the clock propagated and the reference register of the port
        budgets written out
-     - r16
+     - r21
    * - `sennar_drp_ss.lib`, `sennar_drp_tt.lib`, `sennar_drp_ff.lib`
      - timing models at SS, TT and FF from the functional constraints, with the clock insertion
        in their arcs
-     - r16
+     - r21
    * - `build/flow/scan_chains.txt`
      - every chain's length, inversions and flops in order from `scan_in`, written by the stitch
        stage (`make stitch`) and not copied into the hand-off folder
-     - r16
+     - r21
 
 Each timing model is written in a session of its own with only that corner's Liberty loaded,
 because with several corners loaded the faster models would take the slow clock-to-output delays

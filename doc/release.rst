@@ -9,13 +9,11 @@ files are not kept in the repository. You rebuild them with `make signoff` and `
 Status
 ------
 
-The closure run signed off with SIGNOFF PASS (runs/r16_closure.rst), with the scripts of commit
-3a8b53e. The flow at the commit that this file is part of builds the clock tree of SLVT cells,
-routes the ECO in an OpenROAD process of its own and repairs slew on the extraction of that route.
-One `make signoff` of commit b5b675d (runs/r20_slew_repair.rst) built every stage and the
-hand-off folder and gave SIGNOFF FAIL with only `clocks` failing (12 register clock pins over
-60 ps of slew at TT), so it has no signed-off database. `signoff run signoff/sennar_drp.toml
---release` has not been run. This is a release candidate and not release 1.0.
+Release 1.0 is signed off. One `make signoff` in a clean clone, pulled to later commits that
+changed only the ECO's repair rounds, the pending list and the drop-map script, built every stage,
+the GDS and the hand-off folder, and sign-off on its database gave SIGNOFF PASS with the project's
+own scripts passing; `signoff run signoff/sennar_drp.toml --record` wrote runs/signoff.csv from that
+database, and `signoff run signoff/sennar_drp.toml --release` passed on it (runs/r21_eco_rounds.rst).
 
 Contents
 --------
@@ -45,7 +43,7 @@ Contents
 Sign-off figures
 ----------------
 
-These figures come from the sign-off of the closure run (r16).
+These figures come from the sign-off of the release database (r21).
 
 .. list-table::
    :header-rows: 1
@@ -53,27 +51,27 @@ These figures come from the sign-off of the closure run (r16).
    * - figure
      - value
    * - verdict
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 28 checks passed, 6 not applicable
    * - die
      - 324.0 x 81.0 um, 4.00:1, 53.04% utilization
    * - setup slack, SS / TT / FF
-     - +13.5 / +162.8 / +239.7 ps
+     - +19.6 / +170.6 / +240.0 ps
    * - hold slack, SS / TT / FF
-     - +24.1 / +18.3 / +9.2 ps
+     - +32.0 / +22.6 / +9.9 ps
    * - clock skew and mean arrival at SS
-     - 57.4 ps, 451 ps
-   * - port registers from the mean
-     - at most 23.4 ps
+     - 42.6 ps, 391 ps (latest clock pin 417.6 ps)
+   * - port registers from the mean, SS / TT / FF
+     - 19.1 / 19.9 / 21.5 ps
    * - clock pin slew at TT
-     - 54.9 ps
+     - 59.7 ps
    * - static drop, VDD / VSS
-     - 2.20% / 1.92%
+     - 2.22% / 1.94%
    * - power on the workload at TT
-     - 117.2 mW
+     - 119.2 mW
    * - judged deck markers
-     - 0, in 60 of 297 windows
-   * - instances without fill, decap and taps
-     - 65,377
+     - 0, in 60 of 297 windows, and 0 on seeds 2 and 3
+   * - instances without fill, decap, taps and endcaps
+     - 64,898
 
 Known misses and weaknesses
 ---------------------------
@@ -83,23 +81,20 @@ Known misses and weaknesses
 
    * - item
      - reason
-   * - the run of b5b675d fails sign-off: 12 register clock pins over 60 ps of slew at TT, worst
-       86.7 ps
-     - the slew repair's detailed routes left 10 clock nets without wires, which were routed again
-       from a new global route (r20); the signal slew misses of r19 are closed
-   * - hold +3.3 ps at FF on the run of b5b675d
-     - the slew repair speeds up data paths and no hold repair follows it (r20)
-   * - latest clock pin 484.7 ps after the clock port at SS on the signed-off database, over the
-       project's 450 ps
-     - LVT tree; the SLVT tree reads 416.3 ps at SS on the final database of r19, which failed
-       sign-off on slew, and 415.1 ps on that of r20, which failed on clock slew
-   * - 11,393 hold buffers, 17% of the cells
+   * - clock pin slew 59.7 ps at TT, against 60 ps
+     - passes with 0.3 ps to spare on clknet_delay_422; the slew repair keeps the cells on clock
+       nets and their routes (r21), so a later repair may not move it, but a new route of that net
+       may
+   * - a clean clone pulled to later commits during the release run
+     - the commits changed only the ECO's repair rounds, the pending list and the drop-map
+       script; an uninterrupted `make signoff` of one commit from an empty build folder was not run
+   * - 10,883 hold buffers, 17% of the cells
      - scan hops between clock branches; chain order by clock leaf not done (r16)
    * - deck run on 60 of 297 windows a draw
-     - on the database of b5b675d the default draw and seeds 2 and 3 gave 0 judged markers (r20);
+     - on the release database the default draw and seeds 2 and 3 gave 0 judged markers (r21);
        the windows that the three draws cover together are not reported
-   * - minimum clock-to-output of the timing models 8 to 13 ps later than flat timing at FF
-     - one delay an arc, taken from the late paths (r17)
+   * - minimum clock-to-output of the timing models 7.5 to 13.1 ps later than flat timing at FF
+     - one delay an arc, taken from the late paths (r17, r21)
    * - SRAM timing and power from typical-only views
      - the SRAM models have one typical view, so their paths and power are estimates
    * - mutant 101 survives

@@ -162,6 +162,15 @@ routed have no overflow or DRC figure.
      - router 0; deck 0 judged markers; 0 pins over the slew limit; 12 clock pins over 60 ps at TT
      - 8,545.1 (sign-off)
      - r20_slew_repair
+   * - repair rounds that keep the clock nets, clean clone of 52544a4 pulled to f5cd48b before the ECO (r21)
+     - GDS and sign-off: SIGNOFF PASS (with the pending rows removed, c838011), `--release` PASS
+     - +19.6 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers on three draws; clock pin slew 59.7 ps at TT
+     - 8,544.2 (sign-off)
+     - r21_eco_rounds
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -170,4 +179,5 @@ r09_rtl_freeze (RTL freeze and the outline), r13_clock_tree (the balanced tree),
 r17_handoff (hand-off views and the timing models against flat timing), r18_release (the SLVT
 tree, the clean run and its ECO, port paths by interface, the partial-sum macros in the workload),
 r19_eco_route (the ECO routed in a process of its own, and the release run), r20_slew_repair
-(the slew repair after the ECO's route).
+(the slew repair after the ECO's route), r21_eco_rounds (repair rounds that keep the clock nets,
+and the signed-off release run).
