@@ -151,8 +151,8 @@ the pending rows of the clock slew, under which nothing failed any more:
            fail pending/slew/func/TT: nothing fails under the pending row sennar_drp:clocks:slew/func/TT: remove the row
    SIGNOFF FAIL sennar_drp (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The rows, and the project's clock insertion row, were removed (c838011), the clone was pulled, and
-`make signoff` ran again in it with every stage kept. Its sign-off run, the `--record` run that
+The rows, and the project's clock insertion row, were removed (c838011), the clone was pulled to
+096ae42, and `make signoff` ran again in it with every stage kept. Its sign-off run, the `--record` run that
 wrote runs/signoff.csv and the `--release` run each ran on that database:
 
 .. code-block:: text
@@ -170,9 +170,13 @@ wrote runs/signoff.csv and the `--release` run each ran on that database:
    signoff run signoff/sennar_drp.toml --record (-j 6, 1,126 s):
    SIGNOFF PASS sennar_drp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-   RELEASE_PLACEHOLDER
+   signoff run signoff/sennar_drp.toml --release (-j 6, 1,011 s, after the --record run, with its
+   runs/signoff.csv in the clone):
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sennar_drp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The project's own scripts, in the first `make signoff` of the clean clone, on the same database:
+The project's own scripts, in both `make signoff` runs of the clean clone, on the same database,
+with the same lines (the second `make signoff` took 1,849 s and ended with status 0):
 
 .. code-block:: text
 
@@ -192,6 +196,47 @@ The project's own scripts, in the first `make signoff` of the clean clone, on th
 
 The clock report's worst clock pin slew at TT equals sign-off's (59.7 ps). The same pin read 57.5 ps
 in probe W3, whose rounds ran on the route of r20.
+
+Power by load (`scripts/power/run.sh`, build/power/summary.txt of the clean clone), at TT in mode
+func with the hand-off SPEF, in mW. The window of each load is the part of its bench run after
+reset and configuration: idle 2,002 cycles, quarter load 75,263, full load (the sustained
+workload) 43,904.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - idle
+     - quarter load
+     - full load
+   * - clock network
+     - 1.645
+     - 4.004
+     - 9.915
+   * - registers
+     - 0.644
+     - 2.587
+     - 7.540
+   * - combinational
+     - 0.085
+     - 2.922
+     - 11.270
+   * - macros (from their models)
+     - 4.544
+     - 17.357
+     - 47.573
+   * - standard cells
+     - 2.373 (8.3%)
+     - 9.513 (33.1%)
+     - 28.725
+   * - total with sign-off's macro allowance of 43 mW
+     - 49.917
+     - 69.870
+     - 119.298
+
+In the idle run all 16 enable pins of the 13 macros stay low through the window ("no macro
+enabled"). The macros' idle figure is their leakage and 2.87 mW of internal power that the
+queue SRAM's model gives with its enable low.
 
 Further runs on the same database
 ---------------------------------
@@ -228,3 +273,6 @@ What stays open
 - The clean clone was pulled to later commits during its run, as said above; a `make signoff` of
   one commit from an empty build folder was not run.
 - The windows that the three deck draws cover together are not reported.
+
+CI (`.ci/run` on a clean clone of 25e320d, 6 threads, empty home folder) passed in 1,040 s
+(17 min 20 s).

@@ -15,9 +15,10 @@ SIGNOFF PASS, with the project's own scripts passing on the same database (runs/
 The clone was made at commit 52544a4 and pulled to commit f5cd48b during the routing stage, before
 the ECO's route; the commits between them changed only the ECO route's repair rounds, which no
 earlier stage reads. That run failed only on the pending rows of the clock slew, which nothing
-failed under any more; with the rows removed (commit c838011), `make signoff` in the same clone
-(every stage kept by the digest of its inputs) and `signoff run signoff/sennar_drp.toml --release`
-both gave SIGNOFF PASS on the same database. The figures below come from that database (r21)
+failed under any more. With the rows removed (commit c838011) and the clone pulled to commit
+096ae42, `make signoff` in the same clone (every stage kept by the digest of its inputs),
+`signoff run signoff/sennar_drp.toml --record` and `signoff run signoff/sennar_drp.toml --release`
+all gave SIGNOFF PASS on the same database. The figures below come from that database (r21)
 unless the run column names another.
 
 | target | specification | measured | run |
@@ -114,7 +115,7 @@ floorplan gives, the clock report at SS, TT and FF, and the instance count. `mak
 the hand-off folder, `make maps` the bank-row pictures and `make ir-maps` the drop maps from
 sign-off's results. It took 3 h 3 min 37 s on 8 threads from a clean clone in r21 (routing
 55 min 8 s, the ECO's route and its repair rounds 62 min 17 s) and runs outside CI. `make port-paths` writes the table of
-port paths by interface. `.ci/run` took 15 min 33 s on a clean clone of commit e0e6591 with 6 threads.
+port paths by interface. `.ci/run` took 17 min 20 s on a clean clone of commit 25e320d with 6 threads and an empty home folder.
 
 ## Layout of the repository
 
