@@ -308,6 +308,44 @@ proc insert_delay {net loads count} {
   }
 }
 
+# Put a chain of small delay buffers ahead of a net's driver
+# A branch delayed as a whole keeps its driver, and each delay buffer drives only the next one's input or the
+# driver's clock input, so a BUFx2 serves. A chain of BUFx12 put after the driver had to drive the branch's
+# loads itself; its 545 cells took 4.1 mW at full load in r21, mostly their internal power, and the tree's
+# estimate at the clock-tree stage fell from 10.48 to 7.52 mW with BUFx2 ahead of the drivers
+# (runs/r26_delay_cells.rst).
+proc insert_input_delay {net count} {
+  set block [ord::get_db_block]
+  set driver [[net_driver $net] getInst]
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      if {$input ne ""} {
+        error "[$driver getName] has two clock inputs"
+      }
+      set input $iterm
+    }
+  }
+  if {$input eq ""} {
+    error "no clock input on [$driver getName]"
+  }
+  lassign [$driver getLocation] x y
+  set source [$input getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set index $::delay_index
+    incr ::delay_index
+    set buffer [odb::dbInst_create $block $::input_delay_master clkdelay_$index]
+    set target [odb::dbNet_create $block clknet_delay_$index]
+    $target setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $target
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $target
+  }
+  $input connect $source
+}
+
 # Delay a branch that ends early, then look at the branches below it
 # A net whose latest sink is a whole buffer delay or more ahead of the target gets a chain of buffers ahead of
 # all its loads. Sinks hung on a net beside deeper branches get a chain of their own.
@@ -315,7 +353,7 @@ proc balance_net {net shift} {
   set times [sink_arrivals $net]
   if {![llength $times]} return
   set late [expr {[tcl::mathfunc::max {*}$times] + $shift}]
-  set count [expr {int(floor(($::balance_target - $late) / $::delay_step))}]
+  set count [expr {int(floor(($::balance_target - $late) / $::input_delay_step))}]
   set loads {}
   set sinks {}
   set sink_times {}
@@ -328,8 +366,8 @@ proc balance_net {net shift} {
     }
   }
   if {$count > 0} {
-    insert_delay $net $loads $count
-    set shift [expr {$shift + $count * $::delay_step}]
+    insert_input_delay $net $count
+    set shift [expr {$shift + $count * $::input_delay_step}]
     incr ::delays_added $count
   }
   set children [child_nets [expr {$count > 0 ? [[lindex $loads 0] getNet] : $net}]]
@@ -350,8 +388,13 @@ proc balance_net {net shift} {
 # Every register and SRAM clock pin counts, and each branch is delayed in whole buffers up to the latest
 # arrival. An SLVT BUFx12 driving the next one adds 20 to 31 ps at the slow corner, 21 ps in the middle. The
 # step is taken as 24 ps so that a chain stays short of its target, and the later passes add what is left.
+# A whole branch is delayed by SLVT BUFx2 cells ahead of its driver, each driving one clock input: the
+# Liberty gives 17 to 21 ps at the slow corner for 1.4 to 2.9 fF at input slews of 10 to 20 ps, so their step
+# is 21 ps. Only sinks beside deeper branches get a BUFx12 chain of their own after the driver.
 set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_flavour]
 set delay_step 24e-12
+set input_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$clock_flavour]
+set input_delay_step 21e-12
 set delay_index 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
@@ -468,7 +511,7 @@ set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
 set buffers 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $clock_buffers && [regexp {^(clkbuf|clkdelay)_} [$inst getName]]} {
+  if {[regexp {^(clkbuf|clkdelay)_} [$inst getName]]} {
     incr buffers
   }
 }
