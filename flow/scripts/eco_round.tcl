@@ -146,6 +146,29 @@ if {($count || $hold_wns < 0 || $setup_wns < $setup_floor) && $round < $max_roun
   global_route -end_incremental
   puts "eco route: repair round $next added $new_cells buffers and resized $resized cells"
 
+  # Take the signal nets' wires off and keep their guides
+  # A detailed route that kept the wires of the ECO route stopped on a pin without access point (DRT-1231) at
+  # the scan enable pin of a register that no repair had touched, and a detailed route of round 0 with no repair
+  # at all stopped on the same pin; with that cell's nets stripped it stopped on another register's SE pin
+  # (runs/r27_eco_reroute.rst). Every signal net is therefore routed again in detail from its guide: the ECO
+  # route's guides for the nets that the round left alone, the incremental global route's for the rest. The
+  # clock nets keep their wires, as in the ECO route (flow/scripts/eco_route.tcl).
+  set stripped 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+  }
+  puts "eco route: repair round $next took the wires off $stripped signal nets,\
+    [llength $unguided] nets with two or more pins have no guide [lrange $unguided 0 9]"
+
   # Route in detail
   # Should nets be left without wires, a full global route, which routes only the nets without wires and keeps
   # every other guide, runs before a further detailed route.
