@@ -11,8 +11,9 @@ set -euo pipefail
 rm -f "$FLOW_DIR"/8_eco_round*.status "$FLOW_DIR/8_eco.odb" "$FLOW_DIR/8_eco.spef"
 "$@" flow/scripts/eco_route.tcl
 round=0
+full_route=0
 while :; do
-    ECO_ROUND=$round "$@" flow/scripts/eco_round.tcl
+    ECO_ROUND=$round ECO_FULL_ROUTE=$full_route "$@" flow/scripts/eco_round.tcl
     status_file=$FLOW_DIR/8_eco_round$round.status
     if [ ! -f "$status_file" ]; then
         echo "eco route: round $round wrote no status" >&2
@@ -20,11 +21,19 @@ while :; do
     fi
     status=$(cat "$status_file")
     case $status in
-        repaired) round=$((round + 1)) ;;
+        repaired) round=$((round + 1)); full_route=0 ;;
+        full_route)
+            # The round's incremental detailed route stopped with DRT-1231: run it again, with the same
+            # repairs, routing every signal net in detail (flow/scripts/eco_round.tcl)
+            if [ $full_route = 1 ]; then
+                echo "eco route: round $round asked for a full route twice" >&2
+                exit 1
+            fi
+            full_route=1 ;;
         final\ *) break ;;
         *) echo "eco route: round $round wrote the status '$status'" >&2; exit 1 ;;
     esac
-    if [ $round -gt 4 ]; then
+    if [ $round -gt 6 ]; then
         echo "eco route: round $round is past the last round" >&2
         exit 1
     fi

@@ -19,13 +19,19 @@ if {![info exists ::env(ECO_ROUND)] || ![string is digit -strict $::env(ECO_ROUN
   error "eco_round.tcl needs ECO_ROUND, a round number"
 }
 set round $::env(ECO_ROUND)
-set max_rounds 4
+# Six rounds at most: in r28, whose rounds all routed every signal net again, the slew and capacitance
+# violators went 22, 10, 4, 1, 1 and round 4, the last then, was left with one violator and a hold miss.
+set max_rounds 6
 # Hold repair in a round
 # A trial of round 2 (runs/r21_eco_rounds.rst) buffered the scan output net of u_psum.a_tag[9] for slew, and the
 # scan hop from it to u_tilebuf.bank_data[487] read -0.8 ps of hold at FF on the extraction of that round,
 # against +10.0 ps before. So every repair round repairs hold as well, and a round with a hold miss at either
 # corner repairs even without slew violators.
-set hold_margin 5.0
+# The margin is 8 ps, as in the ECO stage (the global-route gap at its 99th percentile, runs/r22_hold_breakdown.rst):
+# with 5 ps, r28's last round read -4.1 ps at FF on its extraction.
+set hold_margin 8.0
+# A round whose extraction reads hold under the release's 5 ps at FF repairs, as one with setup under 15 ps.
+set hold_floor 5.0
 set setup_margin 10.0
 
 # Setup repair in a round
@@ -62,7 +68,7 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] m
 puts [format "eco route: round %d has %d slew and capacitance violators, hold WNS %.1f ps, setup WNS %.1f ps at SS" \
   $round $count $hold_wns $setup_wns]
 
-if {($count || $hold_wns < 0 || $setup_wns < $setup_floor) && $round < $max_rounds} {
+if {($count || $hold_wns < $hold_floor || $setup_wns < $setup_floor) && $round < $max_rounds} {
   # Repair slew on the extracted wires, then place and route the repair incrementally
   # The new route draws long nets anew: on the release database one net went from 22 vias to 125 and 12 pins
   # ended over the slew limit at SS, where before the route the worst of them read under 150 ps
@@ -103,7 +109,9 @@ if {($count || $hold_wns < 0 || $setup_wns < $setup_floor) && $round < $max_roun
     the masters of [dict size $kept] cells on clock nets"
   global_route -start_incremental
   if {$count} {
-    repair_design -slew_margin [expr {10 * $next}] -cap_margin [expr {10 * $next}] -match_cell_footprint
+    # The margin stops growing at 30%: at 40% round 4 of r28 buffered 217 nets for one violator.
+    set electrical_margin [expr {min(10 * $next, 30)}]
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -match_cell_footprint
   }
   if {$setup_wns < $setup_floor} {
     repair_timing -setup -setup_margin $setup_repair_margin -skip_gate_cloning -skip_pin_swap \
@@ -146,28 +154,36 @@ if {($count || $hold_wns < 0 || $setup_wns < $setup_floor) && $round < $max_roun
   global_route -end_incremental
   puts "eco route: repair round $next added $new_cells buffers and resized $resized cells"
 
-  # Take the signal nets' wires off and keep their guides
+  # Take the signal nets' wires off and keep their guides, where an incremental route stopped
   # A detailed route that kept the wires of the ECO route stopped on a pin without access point (DRT-1231) at
   # the scan enable pin of a register that no repair had touched, and a detailed route of round 0 with no repair
   # at all stopped on the same pin; with that cell's nets stripped it stopped on another register's SE pin
-  # (runs/r27_eco_reroute.rst). Every signal net is therefore routed again in detail from its guide: the ECO
-  # route's guides for the nets that the round left alone, the incremental global route's for the rest. The
-  # clock nets keep their wires, as in the ECO route (flow/scripts/eco_route.tcl).
-  set stripped 0
-  set unguided {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr stripped
+  # (runs/r27_eco_reroute.rst). Routed again in detail from its guide, every signal net passed there. But when
+  # every round did so (r28), each round's route moved unrepaired nets too: slew violators came and went from
+  # round to round (a 51 um scan hop read 6 to 12 ps over the limit in three rounds of four) and the last round
+  # read -4.1 ps of hold at FF on a scan hop that the round before had left at +5.5 ps or better. So a round
+  # first routes incrementally, keeping every wire it did not change, and only where that stops with DRT-1231
+  # is it run again, with the same repairs, with ECO_FULL_ROUTE=1 (flow/eco_route.sh), taking off the wires
+  # of every signal net: the ECO route's guides serve the nets that the round left alone, the incremental global
+  # route's the rest. The clock nets keep their wires, as in the ECO route (flow/scripts/eco_route.tcl).
+  set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) eq "1"}]
+  if {$full_route} {
+    set stripped 0
+    set unguided {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+      }
+      if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
+      }
     }
-    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unguided [$net getName]
-    }
+    puts "eco route: repair round $next took the wires off $stripped signal nets,\
+      [llength $unguided] nets with two or more pins have no guide [lrange $unguided 0 9]"
   }
-  puts "eco route: repair round $next took the wires off $stripped signal nets,\
-    [llength $unguided] nets with two or more pins have no guide [lrange $unguided 0 9]"
 
   # Route in detail
   # Should nets be left without wires, a full global route, which routes only the nets without wires and keeps
@@ -175,7 +191,17 @@ if {($count || $hold_wns < 0 || $setup_wns < $setup_floor) && $round < $max_roun
   set drc_report $flow_dir/eco_drc_$next.rpt
   for {set pass 1} {$pass <= 3} {incr pass} {
     file delete $drc_report
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+      if {!$full_route && $pass == 1 && [string match *DRT-1231* $message]} {
+        set channel [open $status_file w]
+        puts $channel full_route
+        close $channel
+        puts "eco route: repair round $next, the incremental detailed route stopped with $message;\
+          the round runs again with every signal net routed in detail"
+        exit
+      }
+      error $message
+    }
     set unrouted [unrouted_nets]
     puts "eco route: repair round $next, detailed route $pass left [llength $unrouted] nets without wires\
       [lrange $unrouted 0 9]"
