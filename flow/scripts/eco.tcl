@@ -219,6 +219,7 @@ foreach cell [get_lib_cells $::hold_buffer_cells] {
 }
 set errors 0
 set added {}
+set clock_copies 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -227,6 +228,7 @@ foreach inst [$block getInsts] {
       puts "eco: clock leaf copy $name is a $master"
       incr errors
     }
+    incr clock_copies
     continue
   }
   if {![dict exists $before $name]} {
@@ -248,8 +250,8 @@ foreach inst [$block getInsts] {
     incr errors
   }
 }
-set splits [llength [dict keys $split_of clknet_slew_*]]
-set removed [expr {[dict size $before] + [dict size $added] + $splits - [llength [$block getInsts]]}]
+# The clock leaf copies and the copies of their delay cells
+set removed [expr {[dict size $before] + [dict size $added] + $clock_copies - [llength [$block getInsts]]}]
 if {$removed} {
   puts "eco: $removed cells removed"
   incr errors
@@ -322,6 +324,7 @@ dict for {name inst} $added {
 if {$errors} {
   error "the ECO made $errors changes beyond flavour swaps and hold buffers"
 }
+set splits [llength [dict keys $split_of clknet_slew_*]]
 puts "eco: $swaps cells swapped to SLVT, [dict size $added] hold buffers added, $splits clock leaves split"
 
 # Find the nets whose pins changed

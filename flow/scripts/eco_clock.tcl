@@ -44,14 +44,36 @@ proc split_slow_clock_leaves {limit} {
     set copy [odb::dbInst_create $block $master clkslew_$index]
     set target [odb::dbNet_create $block clknet_slew_$index]
     $target setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_x [expr {round($sum_x / [llength $far])}]
+    set copy_y [expr {round($sum_y / [llength $far])}]
+    # A leaf buffer fed by a delay cell of the tree gets its copy fed by a copy of that cell
+    # The tree's delay cells are BUFx2 that drive one clock input each (flow/scripts/cts.tcl). Fed from the
+    # same delay cell, the copy put a second BUFx12 input and the wire to it on that BUFx2: in r28 it then drove
+    # 14.5 fF with an 83 ps slew, and the sinks of both halves of the leaf came 27 ps after the rest of the tree
+    # at SS, which took the skew from 27.6 ps at the clock-tree stage to 81.8 ps.
+    set source [[$driver findITerm A] getNet]
+    set feeder [$source getFirstOutput]
+    set delay_copy ""
+    if {$feeder ne "NULL" && [string match clkdelay_* [[$feeder getInst] getName]]} {
+      set delay_cell [$feeder getInst]
+      set delay_copy [odb::dbInst_create $block [$delay_cell getMaster] clkslew_delay_$index]
+      set delay_net [odb::dbNet_create $block clknet_slew_delay_$index]
+      $delay_net setSigType CLOCK
+      [$delay_copy findITerm A] connect [[$delay_cell findITerm A] getNet]
+      [$delay_copy findITerm Y] connect $delay_net
+      $delay_copy setLocation $copy_x $copy_y
+      $delay_copy setPlacementStatus PLACED
+      set source $delay_net
+    }
+    [$copy findITerm A] connect $source
     [$copy findITerm Y] connect $target
     foreach sink $far {
       [lindex $sink 1] connect $target
     }
-    $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $copy setLocation $copy_x $copy_y
     $copy setPlacementStatus PLACED
-    puts "eco: clock leaf $name split, [llength $far] of [llength $sinks] sinks moved to [$copy getName]"
+    puts "eco: clock leaf $name split, [llength $far] of [llength $sinks] sinks moved to [$copy getName][expr {\
+      $delay_copy eq "" ? "" : ", fed by [$delay_copy getName], a copy of [[$feeder getInst] getName]"}]"
     lappend added [list $copy $name]
   }
   return $added
