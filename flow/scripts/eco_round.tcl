@@ -108,6 +108,38 @@ if {($count || $hold_wns < $hold_floor || $setup_wns < $setup_floor) && $round <
   puts "eco route: repair round $next bars [llength $barred] cells of the families [lsort [dict keys $families]],\
     the masters of [dict size $kept] cells on clock nets"
   global_route -start_incremental
+
+  # Buffer the slew violators that hang on a register of a clock net
+  # Such a register keeps its master, and repair_design left the scan hop from u_tilebuf.r_tap_bank[2] to
+  # u_fill.beat_data[70]/SI (51 um, 29.7 fF of wire) 3.5 to 12.5 ps over the limit in five rounds of r28 and
+  # its replay, without a buffer. Each violating load of such a net gets a BUFx4f beside the register, which
+  # then drives the long wire.
+  set register_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::redirectStringEnd]
+  set register_loads {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin_name]} continue
+    set pin [get_pins -quiet [string map {[ ? ] ?} $pin_name]]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![dict exists $kept [$driver_inst getName]]} continue
+    dict lappend register_loads [get_full_name $driver] $pin
+  }
+  set units [$block getDbUnitsPerMicron]
+  set register_buffers 0
+  dict for {driver_name pins} $register_loads {
+    set driver_inst [[sta::sta_to_db_pin [get_pins [string map {[ ? ] ?} $driver_name]]] getInst]
+    lassign [$driver_inst getLocation] x y
+    insert_buffer -buffer_cell $register_buffer -load_pins $pins -location [list [expr {double($x) / $units}] \
+      [expr {double($y) / $units}]] -buffer_name eco_slew -net_name eco_slew_net
+    puts "eco route: repair round $next buffered [llength $pins] slew violators on $driver_name"
+    incr register_buffers
+  }
+
   if {$count} {
     # The margin stops growing at 30%: at 40% round 4 of r28 buffered 217 nets for one violator.
     set electrical_margin [expr {min(10 * $next, 30)}]
