@@ -109,11 +109,13 @@ if {($count || $hold_wns < $hold_floor || $setup_wns < $setup_floor) && $round <
     the masters of [dict size $kept] cells on clock nets"
   global_route -start_incremental
 
-  # Buffer the slew violators that hang on a register of a clock net
-  # Such a register keeps its master, and repair_design left the scan hop from u_tilebuf.r_tap_bank[2] to
-  # u_fill.beat_data[70]/SI (51 um, 29.7 fF of wire) 3.5 to 12.5 ps over the limit in five rounds of r28 and
-  # its replay, without a buffer. Each violating load of such a net gets a BUFx4f beside the register, which
-  # then drives the long wire.
+  # Buffer the slew violators of the extraction
+  # repair_design left some violators of the extraction in every round: the scan hop from the register
+  # u_tilebuf.r_tap_bank[2], whose master is barred here, to u_fill.beat_data[70]/SI (51 um, 29.7 fF of
+  # wire), 3.5 to 12.5 ps over the limit in five rounds of r28 and its replay, and three loads of net6580
+  # (a BUFx5 with 26 loads), 4 to 7 ps over, for which a round at a 30% margin added nothing. So the
+  # violating loads of each net get a BUFx4f of their own beside the net's driver, which then drives their
+  # wire; repair_design follows for the margin. Nets driven by a port or on a clock net are left to it.
   set register_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
   utl::redirectStringBegin
   report_check_types -max_slew -violators
@@ -125,8 +127,8 @@ if {($count || $hold_wns < $hold_floor || $setup_wns < $setup_floor) && $round <
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} continue
-    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
-    if {![dict exists $kept [$driver_inst getName]]} continue
+    set driver_iterm [sta::sta_to_db_pin $driver]
+    if {$driver_iterm eq "NULL" || [[$driver_iterm getNet] getSigType] eq "CLOCK"} continue
     dict lappend register_loads [get_full_name $driver] $pin
   }
   set units [$block getDbUnitsPerMicron]
