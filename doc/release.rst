@@ -124,30 +124,46 @@ are those of 1.0. The flow changes are:
   (`flow/scripts/scan_order.tcl`), so 6,253 of the 7,076 hops share a leaf, against 2,553.
 * Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67.
 * The hold margin of each stage follows its measured estimate-to-extraction gap: 4 ps at the
-  clock tree, 8 ps at global route and in the ECO stage, 5 ps in the repair rounds on their own
-  extraction (runs/r22_hold_breakdown.rst).
-* The ECO splits clock leaves over 54 ps at either corner, reads the constraints again on the
-  extraction so that the port budgets count from the register that sign-off picks, and its repair
-  rounds mend setup under 15 ps at SS.
+  clock tree, 8 ps at global route, in the ECO stage and in the repair rounds on their own
+  extraction (runs/r22_hold_breakdown.rst, runs/r28_release_1_1.rst).
+* The tree's balancing delay cells are SLVT BUFx2 put ahead of a branch's driver, each driving one
+  clock input, in place of BUFx12 chains after the driver (runs/r26_delay_cells.rst).
+* The ECO splits clock leaves over 54 ps at either corner, feeding a copy of a leaf buffer from a
+  copy of its delay cell; it reads the constraints again on the extraction so that the port budgets
+  count from the register that sign-off picks. Its repair rounds mend setup under 15 ps at SS and
+  hold under 5 ps at FF, buffer every extracted slew violator off the clock nets beside its
+  driver, route incrementally and, where that stops with DRT-1231, route every signal net again
+  from its guide (runs/r27_eco_reroute.rst, runs/r29_release_1_1.rst).
 * Each output of the timing models has an early and a late clock arc, and the input checks leave
   out the driving cell (runs/r23_handoff_models.rst).
 
 Status
 ------
 
-Release 1.1 is not signed off. The first full run (r24, fe0dc51) built every stage and failed
-sign-off on setup at SS (-16.7 ps on `m_axi_arready` to a clock gate enable, read +8.7 ps by the
-flow because of the port budget reference) and on the record. The second (r25, b1f67d1), with
-those causes fixed, stopped in the ECO's first repair round with DRT-1231 on the scan enable pin
-of a flop that the round did not touch, which is not fixed. One uninterrupted `make signoff` of
-the final commit from an empty build folder, a `--record` run and a `--release` run on its database
-remain to be done (runs/r24_release_1_1.rst).
+Release 1.1 is not signed off. Four full runs of 1.1 were made, each `make signoff` in a clean
+clone with an empty build folder:
+
+* r24 (fe0dc51): SIGNOFF FAIL on setup at SS (-16.7 ps, port budget reference) and the record.
+* r25 (b1f67d1): stopped in the ECO's first repair round with DRT-1231.
+* r28 (4828c22): SIGNOFF FAIL on hold (-4.1 ps at FF), one slew pin and the record; clock skew
+  81.8 ps at SS against the 60 ps target.
+* r29 (0477eb6): SIGNOFF FAIL on electrical (4 pins 2.9 to 5.3 ps over the 320 ps slew limit)
+  and the record; every slack item passed (setup +23.2 ps at SS, hold +8.1 ps at FF); clock skew
+  82.9 ps at SS.
+
+The skew comes from the ECO's split of one clock leaf behind a BUFx2 delay cell, the slew pins from
+nets that `repair_design` did not buffer; the head fixes both (36a2765, 26edeae), shown on replays
+of the ECO stage and of one repair round, not yet in a full run. The record check fails on every
+1.1 database until a `--record` run of a passing one is committed. Still to do: one uninterrupted
+`make signoff` of the final commit from an empty build folder, the `--record` run, a second
+uninterrupted run of the commit that carries the record, and `--release`.
 
 Before and after
 ----------------
 
-The 1.1 column comes from r24, the last run to reach sign-off. Its setup miss is fixed in the
-head, so its other figures show what the changes gave, not a signed-off database.
+The 1.1 column comes from r29 (0477eb6), the latest full run, which is not signed off: it failed on
+four slew pins and on the record, and its clock report on skew and insertion; the head's fixes for
+those were not yet in a full run (runs/r29_release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -155,48 +171,52 @@ head, so its other figures show what the changes gave, not a signed-off database
    * - figure
      - target of 1.1
      - 1.0 (r21)
-     - r24
+     - r29
    * - hold buffers
      - at most 3,000
      - 10,883
-     - 2,265
+     - 1,264
    * - instances without fill, decap, taps and endcaps
      - at most 57,000
      - 64,898
-     - 56,332
+     - 55,497
    * - standard-cell power at full load, TT
      - at most 27.3 mW
      - 28.73 mW
-     - 27.86 mW, missed (signoff/pending)
+     - 25.36 mW
    * - idle and quarter load
      - 15% and 40% of full load
      - 8.3%, 33.1%
-     - 8.5%, 33.4%
-   * - setup at SS, hold at FF
+     - 7.1%, 32.2%
+   * - setup at SS, hold at FF (sign-off)
      - at least +15 ps and +5 ps
      - +19.6, +9.9 ps
-     - -16.7 ps (fixed since), +5.7 ps
+     - +23.2, +8.1 ps
    * - clock skew and latest clock pin at SS
      - 60 ps, 450 ps
      - 42.6 ps, 417.6 ps
-     - 55.8 ps, 418.0 ps
+     - 82.9 ps, 450.1 ps (missed; cause fixed in 36a2765)
    * - worst clock pin slew, TT / FF
      - at most 57 ps
      - 59.7 / 59.9 ps
-     - 49.5 / 49.6 ps
+     - 49.1 / 49.4 ps
    * - SLVT share, gated flops
      - 32%, 90%
      - 9.5%, 93.6%
-     - 10.6%, 93.6%
-   * - static drop, VDD
+     - 11.1%, 93.6%
+   * - static drop, VDD (sign-off)
      - 2.4%
      - 2.22%
-     - 2.21%
+     - 2.19%
    * - cell area (sign-off)
      -
      - 8,544.2 um2
-     - 7,995.8 um2
+     - 7,812.5 um2
+   * - slew pins over the limit (sign-off)
+     - 0
+     - 0
+     - 4 (cause fixed in 26edeae)
    * - timing models against flat timing
      - no arc optimistic beyond 1 ps
      - 23 of 44 arcs optimistic at SS, 19 at FF
-     - 0 of 44 at both, on the r21 database (r23)
+     - 0 of 44 at both, on the r21 database (r23); not run on a 1.1 database

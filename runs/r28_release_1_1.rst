@@ -133,3 +133,16 @@ register gets a BUFx4f beside the register; on r29's round 2 database the round 
 `buffered 1 slew violators on u_tilebuf.r_tap_bank[2]$_DFF_P_/QN` (`/var/cache/sennar_drp/dev/e7`).
 
 The record check fails on every 1.1 database until a `--record` run of a passing one is committed.
+
+Deck windows
+------------
+
+`signoff run --only drc --seed 2` and `--seed 3` on this run's database, each with its own `--out`,
+passed with 0 judged markers, as the default draw did. `scripts/drc_windows.py` on the three draws:
+
+.. code-block:: text
+
+   full and drc_seed2: 22 windows in both
+   full and drc_seed3: 18 windows in both
+   drc_seed2 and drc_seed3: 21 windows in both
+   together: 127 distinct windows of 297 (42.8%) in 3 draws

@@ -189,6 +189,24 @@ routed have no overflow or DRC figure.
      - router 0 at the ECO's route
      -
      - r24_release_1_1
+   * - third release 1.1 run, BUFx2 delay cells ahead of the drivers, every repair round routed again; clean clone of 4828c22 from an empty build folder (r28)
+     - GDS and sign-off: SIGNOFF FAIL on slack (hold at TT and FF), electrical (1 pin) and record
+     - +18.8 (sign-off, SS)
+     - 0
+     - -4.1 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers on three draws (127 of 297 windows); clock skew 81.8 ps at SS
+     - 7,838.0 (sign-off)
+     - r28_release_1_1
+   * - fourth release 1.1 run, incremental repair rounds with a full route on DRT-1231; clean clone of 0477eb6 from an empty build folder (r29)
+     - GDS and sign-off: SIGNOFF FAIL on electrical (4 pins) and record
+     - +23.2 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers; clock skew 82.9 ps (sign-off)
+     - 7,812.5 (sign-off)
+     - r29_release_1_1
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -200,4 +218,5 @@ r19_eco_route (the ECO routed in a process of its own, and the release run), r20
 (the slew repair after the ECO's route), r21_eco_rounds (repair rounds that keep the clock nets,
 and the signed-off release run), r22_hold_breakdown (hold buffers of release 1.0 by stage, class and
 cause, and the estimate-to-extraction gap by stage), r23_handoff_models (timing models against flat
-timing in both directions).
+timing in both directions), r26_delay_cells (the tree's delay cells ahead of the branch drivers,
+clock-tree trials), r27_eco_reroute (DRT-1231 in the repair rounds and a full detailed route).

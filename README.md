@@ -25,22 +25,26 @@ passed) and the same figures; its logs are not kept. The table below comes from 
 unless the run column names another.
 
 Release 1.1 (doc/release.rst) changes the flow only: scan chains ordered by clock leaf, the kit's
-hold buffers, hold margins set by stage from the measured estimate-to-extraction gap, the ECO's
-port budgets and setup repair on its own extraction, and timing models with early and late arcs.
-Its first full run (r24, commit fe0dc51) failed sign-off on setup at SS and on the record; the
-second (r25, commit b1f67d1), with the fixes for r24, stopped in the ECO's first repair round with
-DRT-1231 on a flop's scan enable pin, which is not fixed (runs/r24_release_1_1.rst). These figures
-come from r24:
+hold buffers, hold margins set by stage from the measured estimate-to-extraction gap, the tree's
+delay cells as BUFx2 ahead of the branch drivers, the ECO's port budgets, setup, hold and slew repair
+on its own extraction, and timing models with early and late arcs. It is not signed off. Its latest
+full run, r29 (`make signoff THREADS=10` in a clean clone of commit 0477eb6 with an empty build
+folder, uninterrupted, 2 h 53 min 25 s), passed every sign-off check but electrical (4 pins 2.9 to 5.3 ps over the
+320 ps slew limit at SS) and record (runs/signoff.csv still holds 1.0's figures), and the clock
+report missed the skew and insertion targets. The head fixes both misses (commits 36a2765 and 26edeae, shown on
+replays of the ECO stage and one repair round, runs/r28_release_1_1.rst and runs/r29_release_1_1.rst);
+no full run of the head exists yet. These figures come from r29 unless marked r28 (commit 4828c22):
 
-| release 1.1 target | 1.0 (r21) | r24 | status |
+| release 1.1 target | 1.0 (r21) | 1.1 run | status |
 |---|---|---|---|
-| hold buffers at most 3,000 | 10,883 | 2,265 | met in r24 |
-| instances without fill, decap, taps and endcaps at most 57,000 | 64,898 | 56,332 | met in r24 |
-| standard-cell power at full load at TT at most 27.3 mW | 28.73 mW | 27.86 mW | missed, in signoff/pending |
-| setup at SS at least +15 ps, hold at FF at least +5 ps | +19.6, +9.9 ps | -16.7, +5.7 ps | setup failed; its cause fixed in b1f67d1, not yet run to sign-off |
-| clock skew 60 ps and insertion 450 ps at SS | 42.6, 417.6 ps | 55.8, 418.0 ps | met in r24 |
-| worst clock pin slew at most 57 ps at TT and FF | 59.7, 59.9 ps | 49.5, 49.6 ps | met in r24 |
-| timing models no more optimistic than flat timing | 23 of 44 arcs over at SS | 0 of 44 (r23, on the r21 database) | met on r21's database |
+| hold buffers at most 3,000 | 10,883 | 1,264 | met in r29 |
+| instances without fill, decap, taps and endcaps at most 57,000 | 64,898 | 55,497 | met in r29 |
+| standard-cell power at full load at TT at most 27.3 mW | 28.73 mW | 25.36 mW (idle 7.1%, quarter 32.2%) | met in r29 |
+| setup at SS at least +15 ps, hold at FF at least +5 ps | +19.6, +9.9 ps | +23.2, +8.1 ps (sign-off) | met in r29 |
+| clock skew 60 ps and insertion 450 ps at SS | 42.6, 417.6 ps | 82.9, 450.1 ps | both missed in r29 (26 registers of one split leaf 27 ps late); cause fixed in 36a2765, not yet run |
+| worst clock pin slew at most 57 ps at TT and FF | 59.7, 59.9 ps | 49.1, 49.4 ps | met in r29 |
+| SIGNOFF PASS | PASS | FAIL: electrical (4 pins), record | cause of the 4 pins fixed in 26edeae, not yet run |
+| timing models no more optimistic than flat timing | 23 of 44 arcs over at SS | 0 of 44 (r23, on the r21 database) | met on r21's database; not run on a 1.1 database |
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -71,7 +75,7 @@ estimate-to-extraction gap (r14), the ECO with hold buffers, its route in a proc
 (r19), and the slew and hold repair rounds on the extraction of that route (r20, r21), fill, the
 stream and the hand-off folder (`make handoff`, r17). Every class of sign-off passes on the r21
 database: slack in every mode at SS, TT and FF, clocks, electrical, ir and drc among the rest, with
-no pending row then (signoff/pending now holds release 1.1's power miss alone). The project's own
+no pending row then (signoff/pending is empty again, since the delay cells met the 1.1 power target in r28). The project's own
 scripts pass on the same database, the clock report's
 skew and insertion targets at SS included. `make port-paths` reports the worst setup and hold path
 of each interface at SS and FF, `make handoff-compare` the timing models against flat timing, and
@@ -83,32 +87,35 @@ chains ordered by clock leaf, the hold buffers and margins by stage (881 hold bu
 tree against 5,416, and 2,265 in all against 10,883, r24), the clock leaf split that took the worst
 clock pin slew to 49.5 ps at TT (r24), the ECO's port budgets on the extraction and its setup repair
 (r24), timing models with early and late arcs that `make handoff-compare` holds within 1 ps of flat
-timing in both directions (r23), a straddling-load power row (`scripts/power/run.sh`) and the count
+timing in both directions (r23), the tree's delay cells as BUFx2 ahead of the branch drivers
+(full-load standard-cell power 25.39 mW in r28, r26), a straddling-load power row (`scripts/power/run.sh`) and the count
 of deck windows that several draws cover (`scripts/drc_windows.py`).
 
 Open, and weaknesses:
 
-- The ECO's repair round 1 of r25 stopped with DRT-1231 (no access point) on the SE pin of a flop
-  that the round did not touch; taking the wires off that cell's nets moved the stop to another
-  flop's SE pin, and a detailed route of the round's input database with no change at all stops on
-  the same pin. The cause is not known, and `make signoff` of the head stops there.
-- Release 1.1 is not signed off. One uninterrupted `make signoff` of the head from an empty build
-  folder, a `--record` run (runs/signoff.csv still holds release 1.0's figures, so the record check
-  fails on any 1.1 database until then) and a `--release` run remain, and with them the 1.1 figures
-  of the hand-off, the integration notes and the layout picture.
-- The full-load standard-cell power of 1.1 (27.86 mW in r24) misses its 27.3 mW target. The clock
-  tree's delay buffers are the largest part left (signoff/pending, r24).
-- The clock skew at SS rose from 42.6 ps (r21) to 55.8 ps in r24, within the 60 ps target. The
-  earliest registers (u_coordgen.u_pass) moved 12.7 ps earlier, for a cause not found.
+- Release 1.1 is not signed off. r29 (0477eb6) failed sign-off on 4 slew pins and on the record,
+  and its clock report on skew (r29_release_1_1). The head's fixes for both were run only on
+  replays of single stages. Still to do: one uninterrupted `make signoff` of the final commit from
+  an empty build folder, a `--record` run on its database (the record check fails on any 1.1
+  database until then), a second uninterrupted run of the commit that carries the record,
+  `--release`, `make handoff-compare` on a 1.1 database, and the 1.1 figures of the integration
+  notes and the layout picture.
+- DRT-1231 (a pin without access point) stops an incremental detailed route of the ECO route's
+  result on the SE pin of a register that nothing touched (r25, r29 round 1). Its cause is not
+  known; the round is then run again with every signal net routed from its guide, which routed
+  clean each time (r27, r28, r29).
+- Each repair round that adds nothing still routes again (rounds 5 and 6 of r29, about 5 minutes
+  each).
 - Release 1.0's own weaknesses stand for its database: clock pin slew 59.7 ps at TT against 60 ps,
   10,883 hold buffers, and timing models 7.5 to 13.1 ps optimistic for hold at FF (r17, r21). Hold
   at FF is +9.9 ps there, and the last repair round mended one endpoint that the round before had
   left at -0.7 ps on the flow's extraction.
 - The deck runs on 60 of the die's 297 windows a draw. On the r21 database the default draw and
   seeds 2 and 3 cover 127 of the 297 windows together (`scripts/drc_windows.py`), with 0 judged
-  markers. The 1.1 database is not yet drawn.
+  markers. On the database of r28, a 1.1 run that is not signed off, the same three draws cover
+  127 of 297 too, with 0 judged markers (r28_release_1_1).
 - The straddling-load power row (regions 30 to 36 of the regions case) is lighter than full load
-  (19.13 mW of standard cells on r21, 18.65 mW on r24), because the locked bench runs only its own
+  (19.13 mW of standard cells on r21, 18.65 mW on r24, 16.28 mW on r28), because the locked bench runs only its own
   cases. The partial-sum macros' Liberty power is per clock edge whatever the enables, so their
   47.4 mW (all macros) changes little. No true upper figure was measured.
 - The hand-off models' late arcs carry a 2 ps guard band for a 4 fF difference between the writing
@@ -153,7 +160,7 @@ sign-off's results. It took 3 h 3 min 37 s on 8 threads from a clean clone in r2
 55 min 8 s, the ECO's route and its repair rounds 62 min 17 s); with the fewer hold buffers of r24
 the stages and sign-off took about 1 h 36 min (routing 22 min 7 s, the ECO's route and rounds
 35 min 48 s). It runs outside CI. `make port-paths` writes the table of
-port paths by interface. `.ci/run` took 18 min 0 s on a clean clone of commit 6a94640 with 6 threads and an empty home folder.
+port paths by interface. `.ci/run` took 13 min 12 s on a clean clone of commit 26edeae with 6 threads and an empty home folder. r29 (`make signoff THREADS=10`, 0477eb6) took 2 h 53 min 25 s from a clean clone, its ECO repair rounds included.
 
 ## Layout of the repository
 
