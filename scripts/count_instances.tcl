@@ -72,7 +72,7 @@ proc instance_class {name master type} {
   if {[regexp {^(input|output)[0-9]+$} $name] && $buffer} {
     return "port buffer"
   }
-  if {[regexp {^(place|wire|max_length|load_slew|rebuffer|split)[0-9]*$} $name] && $buffer} {
+  if {[regexp {^(place|wire|max_length|load_slew|rebuffer|split|eco_slew)[0-9]*$} $name] && $buffer} {
     return "repair: buffer"
   }
   if {[regexp {^clone[0-9]+$} $name]} {
