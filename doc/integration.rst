@@ -10,8 +10,8 @@ region stream, status and test pins on the west edge. The abstract blocks every 
 M9 over the whole block, as the stock abstract does. Route nothing over the block, and join its
 supplies only at its bump pads.
 
-Several figures below depend on the layout. They come from the release run that passed sign-off,
-in the run record *Repair rounds that keep the clock nets* (r21), on the 324.0 x 81.0 um die.
+Several figures below depend on the layout. They come from the release run of release 1.1, which
+passed sign-off, in the run record *Release 1.1 release run* (r31), on the 324.0 x 81.0 um die.
 
 Clock
 -----
@@ -44,7 +44,7 @@ Drive `clk` at the period of each mode below. Every port is synchronous to the r
      - 938 ps
 
 The clock tree inside the block presents the following insertion delay from the `clk` pin to its
-registers and SRAM clock pins (r21, `scripts/clock_report.tcl`; the port registers from sign-off's
+registers and SRAM clock pins (r31, `scripts/clock_report.tcl`; the port registers from sign-off's
 `clocks` check). The arrival of each pin is midway between its early and late arrival.
 
 .. list-table::
@@ -58,28 +58,28 @@ registers and SRAM clock pins (r21, `scripts/clock_report.tcl`; the port registe
      - port registers, farthest from the mean
    * - SS
      - 0.63 V, 100 C
-     - 391 ps
-     - 375 ps
-     - 418 ps
-     - 19.1 ps
+     - 396 ps
+     - 367 ps
+     - 426 ps
+     - 29.9 ps
    * - TT
      - 0.70 V, 25 C
-     - 301 ps
-     - 286 ps
-     - 324 ps
-     - 19.9 ps
+     - 303 ps
+     - 278 ps
+     - 333 ps
+     - 29.7 ps
    * - FF
      - 0.77 V, 0 C
-     - 254 ps
-     - 239 ps
-     - 275 ps
-     - 21.5 ps
+     - 253 ps
+     - 230 ps
+     - 284 ps
+     - 30.9 ps
 
 Balance the chip's tree as if the `clk` pin were a sink with the mean arrival as its insertion
 delay, so that the clock reaches `clk` that much earlier than the registers on the other side of
 the ports. The remaining offset of each port register is carried by the timing models. Sign-off
-holds the port registers within 5% of the period (46.9 ps) of the mean, and in r21 all 604 port
-registers lie within 21.5 ps of it.
+holds the port registers within 5% of the period (46.9 ps) of the mean, and in r31 all 603 port
+registers lie within 30.9 ps of it.
 
 Port budgets
 ------------
@@ -220,23 +220,23 @@ Below them the block has straps on M5 to M8 and rails on M1 and M2 of its own.
 The specification allows a static drop of 3% per rail at 1.25 times full-load power. Sign-off
 measures the block's drop at the workload's power with ideal supplies at the straps inside the
 pads, so any drop in the bumps, the package and the chip's grid adds to it. The block drew
-119.2 mW at TT on the workload (r21).
+115.6 mW at TT on the workload (r31).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop at the workload's power (r21)
+     - drop at the workload's power (r31)
      - drop at 1.25 times that power
      - left of the 3% for the chip
    * - VDD
-     - 2.22% (15.5 mV)
-     - 2.78% (19.4 mV)
-     - 0.22% (1.6 mV)
+     - 2.19% (15.3 mV)
+     - 2.74% (19.2 mV)
+     - 0.26% (1.8 mV)
    * - VSS
-     - 1.94% (13.5 mV)
-     - 2.42% (16.9 mV)
-     - 0.58% (4.1 mV)
+     - 1.91% (13.4 mV)
+     - 2.39% (16.7 mV)
+     - 0.61% (4.3 mV)
 
 The worst points are at the partial-sum SRAMs at the east end of the north edge.
 
@@ -245,7 +245,7 @@ Scan test
 
 The flops are stitched after placement into 16 chains between `scan_in[i]` and `scan_out[i]`,
 and restitched once the clock tree is built so that neighbouring flops share a clock leaf where
-they can (6,253 of the 7,076 hops in r24). The 7,092 flops give 12 chains of 443 and 4 chains of
+they can (6,253 of the 7,076 hops in r31). The 7,092 flops give 12 chains of 443 and 4 chains of
 444 (chains 5, 8, 14 and 15). Each flop feeds its QN to the next flop's scan input, so a chain of
 443 flops delivers the complement of the bit shifted in and a chain of 444 the bit itself. The
 clock-tree stage writes the order of every chain to its chain file (see the hand-off table). No
@@ -277,7 +277,7 @@ cycles. No mode times the capture cycle itself. The functional paths that it use
 func.
 
 A shift simulation of the final netlist loads three patterns through every chain and checks every
-flop and every output bit. It passed on the final netlist of r21.
+flop and every output bit. It passed on the final netlist of r31.
 
 Memory BIST
 -----------
@@ -309,7 +309,7 @@ results, so the ports show that some SRAM failed but not which.
 The testbench runs the BIST on good SRAMs (`mbist_fail` = 0) and with bit 5 of word 3 of the
 offset store forced to 1 (`mbist_fail` = 1), each finishing after the same number of cycles. It
 also cuts a BIST short with a reset of minimum length, runs it again in full and then runs
-regions. Sign-off runs these cases on the final netlist too, and they passed in r21.
+regions. Sign-off runs these cases on the final netlist too, and they passed in r31.
 
 Hand-off files
 --------------
@@ -327,29 +327,29 @@ netlist and parasitics, and must give the slacks of the source constraints.
      - latest build
    * - `sennar_drp.gds`
      - layout with fill and decap cells, streamed by `make gds`
-     - r21
+     - r31
    * - `sennar_drp.lef`
      - abstract with the signal pins on their edges, the supply pins on the M9 strap groups and
        every layer blocked over the block
-     - r21
+     - r31
    * - `sennar_drp.v`
      - netlist with the scan chains, without fill, decap and tap cells
-     - r21
+     - r31
    * - `sennar_drp.spef`
      - parasitics of the routed wires, extracted with the platform's one set of RC rules
-     - r21
+     - r31
    * - `sennar_drp_func.sdc`, `sennar_drp_shift.sdc`, `sennar_drp_mbist.sdc`
      - constraints of each mode with the clock propagated and the reference register of the port
        budgets written out
-     - r21
+     - r31
    * - `sennar_drp_ss.lib`, `sennar_drp_tt.lib`, `sennar_drp_ff.lib`
      - timing models at SS, TT and FF from the functional constraints, with the clock insertion
        in their arcs
-     - r21
+     - r31
    * - `build/flow/scan_chains.txt`
      - every chain's length, inversions and flops in order from `scan_in`, written by the
        clock-tree stage (`make cts`) and not copied into the hand-off folder
-     - r21
+     - r31
 
 Each timing model is written in a session of its own with only that corner's Liberty loaded,
 because with several corners loaded the faster models would take the slow clock-to-output delays

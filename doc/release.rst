@@ -140,30 +140,30 @@ are those of 1.0. The flow changes are:
 Status
 ------
 
-Release 1.1 is not signed off. Four full runs of 1.1 were made, each `make signoff` in a clean
-clone with an empty build folder:
+Release 1.1 is signed off at commit eb4bb81. `make signoff THREADS=12` in a clean clone of
+eb4bb81 with an empty build folder and an empty HOME ran uninterrupted in 1 h 31 min 10 s (r31). Sign-off
+gave `SIGNOFF PASS sennar_drp: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, and the project's own scripts passed on the same database. On that database
+`signoff run signoff/sennar_drp.toml --record` wrote runs/signoff.csv with no change to the
+committed file, `signoff run signoff/sennar_drp.toml --release` passed, `make handoff` and
+`make handoff-compare` passed, and the deck's seeds 2 and 3 gave 0 judged markers
+(runs/r31_release_1_1.rst).
+
+Six full runs of 1.1 were made, each `make signoff` in a clean clone with an empty build folder:
 
 * r24 (fe0dc51): SIGNOFF FAIL on setup at SS (-16.7 ps, port budget reference) and the record.
 * r25 (b1f67d1): stopped in the ECO's first repair round with DRT-1231.
 * r28 (4828c22): SIGNOFF FAIL on hold (-4.1 ps at FF), one slew pin and the record; clock skew
   81.8 ps at SS against the 60 ps target.
 * r29 (0477eb6): SIGNOFF FAIL on electrical (4 pins 2.9 to 5.3 ps over the 320 ps slew limit)
-  and the record; every slack item passed (setup +23.2 ps at SS, hold +8.1 ps at FF); clock skew
-  82.9 ps at SS.
-
-The skew comes from the ECO's split of one clock leaf behind a BUFx2 delay cell, the slew pins from
-nets that `repair_design` did not buffer; the head fixes both (36a2765, 26edeae), shown on replays
-of the ECO stage and of one repair round, not yet in a full run. The record check fails on every
-1.1 database until a `--record` run of a passing one is committed. Still to do: one uninterrupted
-`make signoff` of the final commit from an empty build folder, the `--record` run, a second
-uninterrupted run of the commit that carries the record, and `--release`.
+  and the record; clock skew 82.9 ps at SS.
+* r30 (4e067a5): SIGNOFF PASS; the instance count failed on 11 slew buffers that no class named.
+* r31 (eb4bb81): SIGNOFF PASS, and every script of the project passed.
 
 Before and after
 ----------------
 
-The 1.1 column comes from r29 (0477eb6), the latest full run, which is not signed off: it failed on
-four slew pins and on the record, and its clock report on skew and insertion; the head's fixes for
-those were not yet in a full run (runs/r29_release_1_1.rst).
+The 1.1 column comes from r31 (eb4bb81).
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +171,15 @@ those were not yet in a full run (runs/r29_release_1_1.rst).
    * - figure
      - target of 1.1
      - 1.0 (r21)
-     - r29
+     - r31
    * - hold buffers
      - at most 3,000
      - 10,883
-     - 1,264
+     - 1,249
    * - instances without fill, decap, taps and endcaps
      - at most 57,000
      - 64,898
-     - 55,497
+     - 55,406
    * - standard-cell power at full load, TT
      - at most 27.3 mW
      - 28.73 mW
@@ -191,32 +191,69 @@ those were not yet in a full run (runs/r29_release_1_1.rst).
    * - setup at SS, hold at FF (sign-off)
      - at least +15 ps and +5 ps
      - +19.6, +9.9 ps
-     - +23.2, +8.1 ps
+     - +23.9, +8.1 ps
    * - clock skew and latest clock pin at SS
      - 60 ps, 450 ps
      - 42.6 ps, 417.6 ps
-     - 82.9 ps, 450.1 ps (missed; cause fixed in 36a2765)
+     - 59.2 ps, 425.8 ps
    * - worst clock pin slew, TT / FF
      - at most 57 ps
      - 59.7 / 59.9 ps
-     - 49.1 / 49.4 ps
+     - 51.1 / 51.1 ps
    * - SLVT share, gated flops
      - 32%, 90%
      - 9.5%, 93.6%
-     - 11.1%, 93.6%
-   * - static drop, VDD (sign-off)
+     - 11.0%, 93.6%
+   * - static drop, VDD / VSS (sign-off)
      - 2.4%
-     - 2.22%
-     - 2.19%
+     - 2.22% / 1.94%
+     - 2.19% / 1.91%
    * - cell area (sign-off)
      -
      - 8,544.2 um2
-     - 7,812.5 um2
+     - 7,802.7 um2
    * - slew pins over the limit (sign-off)
      - 0
      - 0
-     - 4 (cause fixed in 26edeae)
+     - 0
    * - timing models against flat timing
      - no arc optimistic beyond 1 ps
      - 23 of 44 arcs optimistic at SS, 19 at FF
-     - 0 of 44 at both, on the r21 database (r23); not run on a 1.1 database
+     - 0 of 44 at both
+   * - judged deck markers, windows of three draws together
+     - 0
+     - 0, 127 of 297
+     - 0, 128 of 297
+   * - power on the workload at TT (sign-off)
+     -
+     - 119.2 mW
+     - 115.6 mW
+
+Known weaknesses of 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - clock skew 59.2 ps at SS against the 60 ps target
+     - passes by 0.8 ps; the latest pin is the port register u_packer.u_pool_slice.out_data[55]
+   * - DRT-1231 in an incremental route of the repair rounds
+     - cause not known; the round is run again with every signal net routed from its guide (r27,
+       r29); r30 and r31 did not meet it
+   * - a repair round that adds nothing routes again
+     - about 5 minutes a round
+   * - deck run on 60 of 297 windows a draw
+     - the default draw and seeds 2 and 3 cover 128 of the 297 windows together, with 0 judged
+       markers (r31)
+   * - straddling-load power below full load
+     - the locked bench has no straddling case heavier than regions 30 to 36 (16.26 mW of standard
+       cells, r31); no true upper figure was measured
+   * - SRAM timing and power from typical-only views
+     - the SRAM models have one typical view, so their paths and power are estimates
+   * - a 2 ps guard band on the models' late arcs
+     - a 4 fF difference on the m_axi_rready port net between the writing session and `sta`,
+       cause not found (r23)
+   * - mutant 101 survives
+     - changes no output, shown by a lockstep simulation (r05)

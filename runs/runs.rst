@@ -207,6 +207,24 @@ routed have no overflow or DRC figure.
      - router 0; deck 0 judged markers; clock skew 82.9 ps (sign-off)
      - 7,812.5 (sign-off)
      - r29_release_1_1
+   * - fifth release 1.1 run, split leaf fed by a copy of its delay cell and slew buffers in the repair rounds; clean clone of 4e067a5 from an empty build folder (r30)
+     - GDS and sign-off: SIGNOFF PASS; the instance count failed on 11 unclassed slew buffers
+     - +23.9 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers; clock skew 59.2 ps at SS
+     - 7,802.7 (sign-off)
+     - r30_release_1_1
+   * - release 1.1 release run; clean clone of eb4bb81 from an empty build folder (r31)
+     - GDS, sign-off and the project's scripts: SIGNOFF PASS, every script passes
+     - +23.9 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers on three draws; clock skew 59.2 ps at SS
+     - 7,802.7 (sign-off)
+     - r31_release_1_1
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
