@@ -133,8 +133,8 @@ the hand-off folder, `make maps` the bank-row pictures and `make ir-maps` the dr
 sign-off's results. In r31 it took 1 h 31 min 10 s on 12 threads from a clean clone of
 eb4bb81 with an empty build folder (routing 15 min 51 s, the ECO stage with its route and two
 repair rounds 25 min 42 s, sign-off 13 min 10 s). It runs outside CI. `make port-paths` writes the
-table of port paths by interface. `.ci/run` took 13 min 12 s on a clean clone of commit 26edeae
-with 6 threads and an empty home folder.
+table of port paths by interface. `.ci/run` took 12 min 43 s (8 threads, the default) on a clean clone of commit d917929
+with an empty home folder.
 
 ## Layout of the repository
 
