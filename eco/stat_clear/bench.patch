@@ -1,5 +1,5 @@
 diff --git a/tb/sennar_drp_tb.sv b/tb/sennar_drp_tb.sv
-index c98cc18..c68ca8a 100644
+index c98cc18..505f828 100644
 --- a/tb/sennar_drp_tb.sv
 +++ b/tb/sennar_drp_tb.sv
 @@ -113,6 +113,8 @@ module sennar_drp_tb;
@@ -38,6 +38,15 @@ index c98cc18..c68ca8a 100644
          .stream_reset (stream_reset),
          .rgn_data     (rgn_data),
          .rgn_valid    (rgn_valid),
+@@ -344,7 +352,7 @@ module sennar_drp_tb;
+         if (!stream_reset && stream_reset_seen) begin
+             next_phase <= 1'b1;
+             if (!rgn_valid) begin
+-                fail("no descriptor offered in the first cycle after rst_n rises");
++                fail("no beat offered in the first cycle after rst_n rises");
+             end
+         end
+         stream_reset_seen = stream_reset;
 diff --git a/tb/tb_axi_fabric.sv b/tb/tb_axi_fabric.sv
 index cfef094..467242e 100644
 --- a/tb/tb_axi_fabric.sv
@@ -177,7 +186,7 @@ index 40c61ab..02074f4 100644
          end else begin
              count = expect_beats[0][31:0];
 diff --git a/tb/tb_region_source.sv b/tb/tb_region_source.sv
-index be3cf61..9d1a660 100644
+index be3cf61..526842d 100644
 --- a/tb/tb_region_source.sv
 +++ b/tb/tb_region_source.sv
 @@ -8,6 +8,10 @@ module tb_region_source (
@@ -326,8 +335,8 @@ index be3cf61..9d1a660 100644
 +        logic [WINDOW-1:0] seen;
 +        taken = take_cycle[(takes - 1 - int'(data[25:24])) % 16];
 +        if (data[16]) begin
-+            if (falls_armed) begin
-+                fail("two clears watched at once");
++            while (falls_armed) begin
++                @(negedge clk);
 +            end
 +            falls_clear = taken;
 +            falls_next = taken;

@@ -102,7 +102,7 @@ index e852a98..681bc0d 100644
      """Per bin, per sample: (x, y, fx, fy) of the top-left tap, in raster and sample order."""
      d = descriptor
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 5dfdbc5..0783d79 100644
+index 5dfdbc5..4cf2bca 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -22,6 +22,17 @@ WAIT_REGIONS = 0x9
@@ -240,7 +240,7 @@ index 5dfdbc5..0783d79 100644
                  candidates.append((index, mask))
              index += 1
      chosen = sorted(rng.sample(candidates, min(count, len(candidates))))
-@@ -287,14 +348,51 @@ def build_reset(case):
+@@ -287,14 +348,58 @@ def build_reset(case):
          case.offsets(slot, offsets)
      case.send([(0x5 << 60, 0), (0, 1)])
      case.check_error()
@@ -254,6 +254,8 @@ index 5dfdbc5..0783d79 100644
 +    for packet in (m.region_packet(m.Descriptor(0, 0, 16, 16, 12, 0)),
 +                   m.offsets_packet(14, random_offsets(rng, 100)),
 +                   [(m.region_packet(shapes[0])[0][0], 0), (0, 1)],
++                   [(m.TYPE_OFFSETS << 60 | 2, 1)],
++                   [(header[0], 1)],
 +                   [header, (first[0], 1)],
 +                   m.config_packet(0, bad_strides)):
 +        case.send(packet)
@@ -261,10 +263,15 @@ index 5dfdbc5..0783d79 100644
 +        case.clear()
 +    case.check_error()
 +
-+    # Clear right behind a configuration packet, taken while the strides are checked
++    # Clear right behind a configuration packet with gaps between its beats, taken while the
++    # strides are checked
 +    case.send([(0x5 << 60, 1)])
 +    case.command(IDLE, 8)
-+    case.config(1, before_1)
++    *leading, last = m.config_packet(1, before_1)
++    for beat in leading:
++        case.send([beat])
++        case.command(IDLE, 3)
++    case.send([last])
 +    case.clear(clear_delay=m.CONFIG_TAIL_CYCLES)
 +
 +    # Clears of the wrong length set the flag, clear nothing and lose their last beat
@@ -293,7 +300,7 @@ index 5dfdbc5..0783d79 100644
      # Set 0 is zero after reset, so its region is one zero slice of a 1x1 map
      case.region(m.Descriptor(0, 0, 2, 2, 0, 0))
      after_1 = map_config(rng, 80, 64, 3, scale=9, shift=12)
-@@ -307,11 +405,67 @@ def build_reset(case):
+@@ -307,11 +412,67 @@ def build_reset(case):
      case.region(m.Descriptor(descriptor.x0, descriptor.y0, 16, 16, 1, 1))
      case.region(m.Descriptor(8, 8, 3, 3, 2, 0))
      case.check_error()
@@ -361,7 +368,7 @@ index 5dfdbc5..0783d79 100644
      config = map_config(rng, 64, 48, 4, scale=1, shift=10)
      case.config(0, config)
      shapes = [(1, 1), (2, 1), (2, 2), (1, 1), (3, 2)]
-@@ -322,6 +476,48 @@ def build_axi_error(case):
+@@ -322,6 +483,49 @@ def build_axi_error(case):
      chosen = choose_errors(case, rng, 8)
      case.notes.append(f"error beats in bursts {', '.join(str(index) for index in chosen)}")
  
@@ -379,8 +386,9 @@ index 5dfdbc5..0783d79 100644
 +    case.region(descriptor)
 +    case.command(IDLE, 4)
 +    case.clear(axi_kept=True)
-+    late = len(case.bursts(0)) - len(case.frontend.regions[-1].bursts) + 16 * 3 + 5
-+    case.errors[late] = (m.RESP_DECERR, 0x81)
++    region = case.frontend.regions[-1]
++    first_burst = len(case.bursts(case.frontend.phase)) - len(region.bursts)
++    case.errors[first_burst + len(region.bursts) // 2 + 5] = (m.RESP_DECERR, 0x81)
 +    case.check_error()
 +
 +    # Error beat of the first burst after idle, at the fixed latency, on both sides of the
@@ -410,7 +418,7 @@ index 5dfdbc5..0783d79 100644
  
  def build_slow(case):
      build_workload(case, count=4, latency_note="fabric latency 1000")
-@@ -520,7 +716,12 @@ def build_mix(case):
+@@ -520,7 +724,12 @@ def build_mix(case):
      rng = case.rng
      configs = [None, None]
      written = set()
@@ -424,7 +432,7 @@ index 5dfdbc5..0783d79 100644
          choice = rng.random()
          if configs[0] is None or configs[1] is None or choice < 0.08:
              set_index = 0 if configs[0] is None else (1 if configs[1] is None else rng.randrange(2))
-@@ -564,7 +765,8 @@ def build_mix(case):
+@@ -564,7 +773,8 @@ def build_mix(case):
                  if fp.tiles <= 6:
                      break
              case.region(descriptor, filler=rng.random() < 0.2)
