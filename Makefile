@@ -150,6 +150,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 		flow/run_tool.sh $(FLOW_DIR)/gds.log $(KLAYOUT_PYTHON) flow/scripts/gds.py \
 		--def $(FLOW_DIR)/final.def --flow-vars $(FLOW_DIR)/flow_vars.tcl --top sennar_drp --out $@
 
+# Layer-by-layer comparison of two streams, named by the platform's layer map
+.PHONY: gds-diff
+gds-diff:
+	@test -n "$(A)" -a -n "$(B)" || (echo "gds-diff: name both streams, make gds-diff A=first.gds B=second.gds"; false)
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(A) $(B)
+
 # Hand-off folder, one tool session at a time
 # The prerequisites run in this order even under make -j, because every view session loads the whole layout.
 .NOTPARALLEL: handoff
