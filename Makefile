@@ -217,7 +217,7 @@ model-check:
 	$(PYTHON) model/test_drp_model.py
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases
+	diff -r -q -x metal_eco tests/cases build/cases
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_THREADS)

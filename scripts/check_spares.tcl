@@ -1,5 +1,5 @@
 # Spare cell check
-# Run as: DATABASE=file.odb openroad -exit scripts/check_spares.tcl
+# Run as: DATABASE=file.odb [PATCH_LIST=patch_list.tsv] openroad -exit scripts/check_spares.tcl
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source $project_root/flow/settings.tcl
@@ -23,6 +23,34 @@ read_db $::env(DATABASE)
 puts "check_spares: reading $::env(DATABASE)"
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# Read the patch list of a metal-only change
+# Each spare that it names must be connected exactly as listed. Every other spare must be as placed.
+set patched {}
+if {[info exists ::env(PATCH_LIST)]} {
+  if {![file isfile $::env(PATCH_LIST)]} {
+    puts "check_spares: PATCH_LIST $::env(PATCH_LIST) is missing"
+    exit 2
+  }
+  set channel [open $::env(PATCH_LIST)]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "instance"} continue
+    if {[llength $fields] != 5} {
+      puts "check_spares: unparsed patch line: $line"
+      exit 2
+    }
+    set pins {}
+    foreach item [lindex $fields 2] {
+      lassign [split $item =] pin net
+      dict set pins $pin $net
+    }
+    dict set patched [lindex $fields 0] $pins
+  }
+  close $channel
+  puts "check_spares: [dict size $patched] spares used by $::env(PATCH_LIST)"
+}
 
 # Collect the spares by group
 set groups {}
@@ -67,8 +95,10 @@ proc clock_origin {net} {
 # Check each group against its content
 # A group is complete when every cell is there with its master, fixed, marked dont_touch but for the
 # registers, its inputs on the group's ties and its outputs open, and its tie nets are dont_touch. A register's
-# D must be on the low tie and its clock must come from clk without a gate.
+# D must be on the low tie and its clock must come from clk without a gate. A spare of the patch list must be
+# connected as listed instead, and a group serves the reach only while it keeps an unused cell of every kind.
 set complete {}
+set patch_found {}
 set spare_count 0
 for {set group 0} {$group < $group_count} {incr group} {
   set problems {}
@@ -80,6 +110,7 @@ for {set group 0} {$group < $group_count} {incr group} {
     }
   }
   set ties {}
+  set used_kinds {}
   foreach level {high low} {
     set net [$block findNet [spare_tie_net $group $level]]
     set driver ""
@@ -117,6 +148,20 @@ for {set group 0} {$group < $group_count} {incr group} {
       }
       if {$kind ne "sdfh" && ![$inst isDoNotTouch]} {
         lappend problems "$name is not dont_touch"
+      }
+      if {[dict exists $patched $name]} {
+        dict set patch_found $name 1
+        dict lappend used_kinds $kind $name
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+          set net [expr {[$iterm getNet] eq "NULL" ? "unconnected" : [[$iterm getNet] getName]}]
+          set wanted [expr {[dict exists $patched $name $pin] ? [dict get $patched $name $pin] : "unconnected"}]
+          if {$net ne $wanted} {
+            lappend problems "$name/$pin is on $net, not on $wanted as the patch lists"
+          }
+        }
+        continue
       }
       if {$kind eq "sdfh"} {
         if {[[$inst findITerm D] getNet] ne [dict get $ties low]} {
@@ -157,11 +202,41 @@ for {set group 0} {$group < $group_count} {incr group} {
     set y 0.0
   }
   set where [format "%d cells at (%.1f, %.1f) um" [llength $boxes] $x $y]
-  check [format "group %02d complete" $group] [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : $where}]
-  if {![llength $problems]} {
+  set exhausted {}
+  foreach {kind master count tie} $spare_content {
+    if {[dict exists $used_kinds $kind] && [llength [dict get $used_kinds $kind]] >= $count} {
+      lappend exhausted $kind
+    }
+  }
+  if {[dict size $used_kinds]} {
+    set used [join [lmap {kind names} $used_kinds {join $names " "}] " "]
+    check [format "group %02d as placed, with the patch's spares connected as listed" $group] \
+      [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : \
+      "$where, used $used"}]
+    if {[llength $exhausted]} {
+      puts [format "note group %02d has no unused %s left, so it serves no register's reach" $group \
+        [join $exhausted ", "]]
+    }
+  } else {
+    check [format "group %02d complete" $group] [expr {![llength $problems]}] \
+      [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : $where}]
+  }
+  if {![llength $problems] && ![llength $exhausted]} {
     lappend complete [list $group $x $y]
   }
+}
+
+# Every spare of the patch list must have been found in its group
+if {[dict size $patched]} {
+  puts "-- patch"
+  set absent {}
+  foreach name [dict keys $patched] {
+    if {![dict exists $patch_found $name]} {
+      lappend absent $name
+    }
+  }
+  check "every spare of the patch list found in its group" [expr {![llength $absent]}] \
+    [expr {[llength $absent] ? [join $absent ", "] : "[dict size $patched] spares: [join [dict keys $patched] { }]"}]
 }
 
 # Count the spares against the instances
