@@ -204,6 +204,9 @@ give its type. Reserved bits are ignored.
    * - 3
      - 3
      - configuration: set in bit 0 of the first beat, then two data beats
+   * - 4
+     - 1
+     - status clear (release 1.3): clears `stat_error`, bits 59:0 reserved
 
 Region descriptor
 ~~~~~~~~~~~~~~~~~
@@ -289,6 +292,36 @@ Configuration
 A set takes all its fields when the packet's third beat is accepted. After reset both sets are
 zero.
 
+Status clear
+~~~~~~~~~~~~
+
+Release 1.3 adds the status clear, so that you can clear `stat_error` without a reset and keep
+the regions that are queued. The packet is one beat with `rgn_last` = 1. `rgn_ready` behaves for
+it as for the first beat of an unknown type, and no queue, set, slot or region is changed by it.
+
+A clear taken at the pins in cycle u acts when the front end's decoder takes it. If no earlier
+beat is still in the front end, `stat_error` reads 0 from cycle u + 2. Behind earlier beats the
+clear acts later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - clear taken in cycle u
+     - `stat_error` is 0 from cycle
+   * - no earlier beat in the front end (for example after `stat_idle` has read 1, with
+       nothing sent since)
+     - u + 2
+   * - right behind the last beat of a configuration packet
+     - u + 4
+   * - behind a beat that waits with `rgn_ready` low (queue full, set or slot in use)
+     - two cycles after the decoder takes the waiting beat, and at the latest in the cycle in
+       which the second beat after the clear is taken at the pins
+
+An error found in the cycle in which the clear acts leaves the flag set, and so does every error
+found later. A type 4 packet whose first beat has `rgn_last` = 0 has the wrong length and clears
+nothing.
+
 Pooled stream
 -------------
 
@@ -342,6 +375,11 @@ Where requests meet
      - The packet is discarded up to its `rgn_last` beat and `stat_error` is set.
    * - unknown packet type
      - The packet is discarded up to its `rgn_last` beat and `stat_error` is set.
+   * - status clear whose first beat has `rgn_last` = 0
+     - The packet is discarded up to its `rgn_last` beat and `stat_error` is set. Nothing is
+       cleared.
+   * - packet or AXI error in the cycle in which a clear acts
+     - The error wins and `stat_error` stays 1.
    * - packet of the wrong length
      - A packet whose `rgn_last` comes early ends there. A packet whose expected last beat has
        `rgn_last` = 0 is discarded up to the next `rgn_last`. Both set `stat_error`. Offset beats
@@ -364,5 +402,37 @@ Status
 ------
 
 `stat_idle` is 1 when no region is queued or in flight, no burst is outstanding and no packet is
-partly received, one cycle after that holds. `stat_error` is set by any error above and is
-cleared only by reset.
+partly received, one cycle after that holds. `stat_error` is set by any error above. It is
+cleared by reset and, from release 1.3, by a status clear.
+
+AXI errors around a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An R beat with SLVERR or DECERR that is taken at the pins in cycle t sets `stat_error` from
+cycle t + 3 + W. W is the number of cycles that the beat waits in the R pin slice while the beats
+ahead of it are held by the bank arbiter. Every beat of the first burst after idle or reset has
+W = 0. In other traffic W depends on the samples that the engine issues. It cannot be seen at
+the ports and can reach a few hundred cycles (275 in the runs of the release 1.3 testbench).
+
+For a clear taken in cycle u with no earlier beat in the front end, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - error beat taken in cycle t
+     - `stat_error`
+   * - t <= u - 2 - W
+     - cleared, 0 from u + 2
+   * - t = u - 1 - W
+     - stays 1, because the error and the clear meet in cycle u + 1
+   * - t >= u - W
+     - 0 from u + 2, and 1 again from t + 3 + W
+
+For the first burst after idle this is exact: a beat taken up to u - 2 is cleared, one taken in
+u - 1 keeps the flag set, and one taken from u on sets it again at t + 3. In other traffic two
+bounds hold at the ports. An error beat taken from cycle u - 1 on always leaves the flag set. An
+error beat taken before a cycle in which `stat_idle` reads 1 has already set the flag by that
+cycle, so a clear taken while `stat_idle` is 1 clears it. Between these bounds the order is not
+defined, and a driver that must know whether its clear removed an error should send the clear
+while `stat_idle` is 1.

@@ -324,6 +324,30 @@ region's last beat has left (`pool_last` transferred). A configuration packet fo
 an offset packet for a slot in use, waits with `rgn_ready` low until it is free. A packet
 therefore never changes a region that is already queued.
 
+Status flag
+-----------
+
+`stat_error` is one register in the front end. Each cycle it keeps its value unless the decoder
+takes a status clear (type 4, release 1.3), and it is set by the decoder's packet error and by
+the fill engine's error pulse. An error in the cycle of a clear therefore wins.
+
+A beat taken at the pins in cycle u is in the output register of the pin slice in cycle u + 1. If
+the slice held no earlier beat and the decoder waits for a header, the decoder takes it in that
+cycle, which is also the cycle in which the error of an unknown type is raised, so a clear gives
+`stat_error` = 0 from u + 2. A beat that waits in the slice delays the clear by as long as it
+waits. The last beat of a configuration packet stays in the slice for two more cycles while the
+strides are checked and the set is written, which puts a clear right behind it at u + 4.
+
+The error of an R beat passes three registers: the R pin slice, the error pulse register, which
+is set in the cycle in which the beat enters the fill engine's beat register, and `stat_error`.
+A beat taken in cycle t that finds the beat register free or granted reaches the flag at t + 3.
+The beat register is only held by the bank arbiter, while the issued sample uses one of the two
+banks of the beat. A beat therefore waits behind at most two beats (the one in the beat register
+and the one in the slice's output), and each of them waits as long as samples of its half issue
+back to back, which can last several passes of 196 cycles. During the first burst after idle or
+reset no sample with an enabled tap can issue, because none of the region's rows has landed, so
+those beats never wait. The outcomes at the ports are given in :doc:`interface`.
+
 Clocks, reset and modes
 -----------------------
 
@@ -343,8 +367,9 @@ The minimum reset length is 5 cycles of `clk` with `rst_n` low. It covers the th
 stages of the tree, the enable register of the gate, and one gated edge. During reset and until
 the unit behind a port is out of reset, `rgn_ready`, `pool_valid`, `m_axi_arvalid` and
 `m_axi_rready` are low. A reset clears every queue, slot, credit, count and the error flag, and
-the configuration sets return to zero. Offsets and tile data are not cleared. The fabric port
-that serves the engine resets with `m_axi_aresetn` and drops the responses of bursts issued
+the configuration sets return to zero. From release 1.3 the error flag can also be cleared by a
+status clear without a reset (`Status flag`_). Offsets and tile data are not cleared. The fabric
+port that serves the engine resets with `m_axi_aresetn` and drops the responses of bursts issued
 before it (:doc:`integration`).
 
 The modes are:

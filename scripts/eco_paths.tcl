@@ -72,7 +72,8 @@ if {[info exists ::env(SPEF)]} {
     } else {
       set net [[$block findBTerm $name] getNet]
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    # The old drivers that the patch took off their nets drive no net at all
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend bare $name
     }
   }
