@@ -1,6 +1,7 @@
 # Route of the changed nets with every other net held
 
 import os
+import re
 import sys
 
 import odb
@@ -64,6 +65,22 @@ def signature(net):
     return tuple(sorted(shapes))
 
 
+# Read the router's patches from the DEF
+# The wire path iterator leaves out a wire's patches (RECT), so they are taken from the DEF's net statements.
+with open(os.path.join(out_dir, "metal_eco_edit.def")) as handle:
+    def_text = handle.read()
+def_units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M)
+if def_units is None or int(def_units.group(1)) != block.getDbUnitsPerMicron():
+    print("metal_eco_route: FAIL the DEF's distance units differ from the database's")
+    sys.exit(1)
+nets_section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", def_text, re.S | re.M)
+patches = {}
+for statement in re.findall(r"^\s*- .*?;\s*$", nets_section.group(1), re.S | re.M):
+    found = re.findall(r"\b(M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", statement)
+    if found:
+        patches[statement.split()[1]] = found
+print(f"metal_eco_route: {sum(len(found) for found in patches.values())} patches on {len(patches)} nets")
+
 # Hold every other net as a special net
 # The router reroutes whole nets and moves neighbours on a routed layout, so every net that the patch does not
 # change is made special, with its wires copied as special wires, and gets them back after the route.
@@ -72,7 +89,6 @@ for net in block.getNets():
     if net.isSpecial() or net.getName() in changed:
         continue
     shapes = signature(net)
-    held[net.getName()] = shapes
     swire = odb.dbSWire_create(net, "ROUTED")
     if shapes:
         path_itr = odb.dbWirePathItr()
@@ -88,8 +104,13 @@ for net in block.getNets():
                 else:
                     odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                                       "NONE")
+    for layer_name, x, y, x1, y1, x2, y2 in patches.get(net.getName(), ()):
+        x, y = int(x), int(y)
+        odb.dbSBox_create(swire, design.getDb().getTech().findLayer(layer_name), x + int(x1), y + int(y1),
+                          x + int(x2), y + int(y2), "NONE")
+    held[net.getName()] = (shapes, len(shapes or ()) + len(patches.get(net.getName(), ())))
     net.setSpecial()
-print(f"metal_eco_route: {len(held)} nets held, {sum(1 for shapes in held.values() if shapes)} of them routed")
+print(f"metal_eco_route: {len(held)} nets held, {sum(1 for shapes, _ in held.values() if shapes)} of them routed")
 
 # Route the changed nets below the frozen layers
 drc_report = os.path.join(out_dir, "metal_eco_drc.rpt")
@@ -110,12 +131,12 @@ print(f"metal_eco_route: detailed route left {violations} violations")
 # construction. Their special copies must still be as made, to show that the router worked around them.
 moved = []
 wireless = 0
-for net_name, shapes in held.items():
+for net_name, (shapes, count) in held.items():
     net = block.findNet(net_name)
     boxes = sum(len(swire.getWires()) for swire in net.getSWires())
     if shapes is None:
         wireless += 1
-    if boxes != len(shapes or ()):
+    if boxes != count:
         moved.append(net_name)
 print(f"metal_eco_route: {len(held) - len(moved)} held nets kept their special wires ({wireless} had none), "
       f"{len(moved)} changed {' '.join(sorted(moved)[:20])}")
