@@ -52,6 +52,14 @@ with open(os.path.join(out_dir, "metal_eco_nets.txt")) as handle:
 before, after, edited, order = read_nets(os.path.join(out_dir, "metal_eco_edit.def"))
 _, _, routed, _ = read_nets(os.path.join(out_dir, "metal_eco_route.def"))
 
+# Check that the route left every other net as it was
+changed_set = set(changed)
+moved = [name for name in order if name not in changed_set
+         and " ".join(edited[name].split()) != " ".join(routed.get(name, "").split())]
+if moved:
+    fail(f"the route changed {len(moved)} other nets: {' '.join(moved[:20])}")
+print(f"metal_eco_merge: the route left the other {len(order) - len(changed)} nets as they were")
+
 # Take each changed net's statement from the route
 for name in changed:
     if name not in edited or name not in routed:

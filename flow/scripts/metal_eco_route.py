@@ -81,9 +81,8 @@ for statement in re.findall(r"^\s*- .*?;\s*$", nets_section.group(1), re.S | re.
         patches[statement.split()[1]] = found
 print(f"metal_eco_route: {sum(len(found) for found in patches.values())} patches on {len(patches)} nets")
 
-# Hold every other net as a special net
-# The router reroutes whole nets and moves neighbours on a routed layout, so every net that the patch does not
-# change is made special, with its wires copied as special wires, and gets them back after the route.
+# Hold every other net as a special net for the global route
+# The global router then plans the changed nets alone, around the others' wires, and gives guides to them alone.
 held = {}
 for net in block.getNets():
     if net.isSpecial() or net.getName() in changed:
@@ -119,6 +118,15 @@ tcl("set_global_routing_layer_adjustment M2 0.50")
 tcl("set_global_routing_layer_adjustment M3 0.35")
 tcl(f"set_global_routing_layer_adjustment M4-{top_layer} 0.20")
 tcl(f"global_route -verbose -congestion_report_file {out_dir}/metal_eco_congestion.rpt")
+
+# Give the held nets back to the detailed router as routed nets without guides
+# The detailed router keeps a net without guides as it is, and checks every rule against its wires. Against
+# special wires it missed the corner-to-corner spacing on M3 (7 markers at sign-off on the second trial).
+for net_name in held:
+    net = block.findNet(net_name)
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
 tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
 violations = 0
 if os.path.exists(drc_report):
@@ -126,20 +134,10 @@ if os.path.exists(drc_report):
         violations = sum(1 for line in handle if line.strip().startswith("violation type"))
 print(f"metal_eco_route: detailed route left {violations} violations")
 
-# Check that the held nets kept their special wires
-# Only the changed nets' routes leave this session, so the held nets keep their wires in the merge by
-# construction. Their special copies must still be as made, to show that the router worked around them.
-moved = []
-wireless = 0
-for net_name, (shapes, count) in held.items():
-    net = block.findNet(net_name)
-    boxes = sum(len(swire.getWires()) for swire in net.getSWires())
-    if shapes is None:
-        wireless += 1
-    if boxes != count:
-        moved.append(net_name)
-print(f"metal_eco_route: {len(held) - len(moved)} held nets kept their special wires ({wireless} had none), "
-      f"{len(moved)} changed {' '.join(sorted(moved)[:20])}")
+# Check that the held nets kept their wires
+moved = [net_name for net_name, (shapes, _) in held.items() if signature(block.findNet(net_name)) != shapes]
+print(f"metal_eco_route: {len(held) - len(moved)} held nets kept their wires, {len(moved)} changed "
+      f"{' '.join(sorted(moved)[:20])}")
 
 # Refuse an unclean route
 unrouted = [name for name in sorted(changed)
@@ -150,6 +148,5 @@ if violations or moved or unrouted:
           f"{len(unrouted)} changed nets unrouted {' '.join(unrouted)}")
     sys.exit(1)
 # Write the changed nets' routes as DEF
-# Held nets are still special here, so the DEF's regular nets section holds the changed nets alone.
 tcl(f"write_def {out_dir}/metal_eco_route.def")
 print(f"metal_eco_route: wrote {out_dir}/metal_eco_route.def")
