@@ -411,9 +411,14 @@ do-stat-clear-src:
 stat-clear-synth: stat-clear-src
 	@$(STAT_CLEAR_SYNTH_MAKE) synth
 
-# Netlist difference from the 1.2 synthesis
+# Logic that the change alters in the netlist, against the 1.2 synthesis
+# ABC maps the whole netlist anew, so the script compares the logic between registers on random values. The
+# clear needs about twelve bits of state and input at once, so it takes some 100,000 vectors to show.
+CELL_FUNCTIONS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*
 stat-clear-synth-diff: stat-clear-synth
-	$(PYTHON) scripts/synth_diff.py $(FLOW_DIR)/1_synth.v $(STAT_CLEAR_FLOW)/1_synth.v --unit u_frontend
+	@$(PYTHON) scripts/synth_diff.py $(FLOW_DIR)/1_synth.v $(STAT_CLEAR_FLOW)/1_synth.v --unit u_frontend \
+		--vectors 262144 --liberty "$(CELL_FUNCTIONS)" > $(STAT_CLEAR_BUILD)/synth_diff.txt; \
+		status=$$?; cat $(STAT_CLEAR_BUILD)/synth_diff.txt; exit $$status
 
 # Metal-only change, stream and hand-off views of the 1.3 database
 stat-clear-final: stat-clear-synth
@@ -435,6 +440,7 @@ stat-clear-checks: stat-clear-final
 stat-clear-signoff: release-threads
 	@status=0; \
 	$(MAKE) --no-print-directory stat-clear-handoff || status=1; \
+	$(MAKE) --no-print-directory stat-clear-synth-diff || status=1; \
 	signoff run $(STAT_CLEAR_CONFIG) --out build/signoff/stat_clear -j $(SIGNOFF_THREADS) || status=1; \
 	$(STAT_CLEAR_MAKE) worst-paths || status=1; \
 	$(STAT_CLEAR_MAKE) -k $(STAT_CLEAR_CHECKS) || status=1; \
