@@ -274,7 +274,9 @@ release-threads:
 own-checks: reset-x-final check-final check-cells-final power-sources-check scan-shift power-ratio clock-report \
 	instance-count spare-check
 
-# Folder of the project scripts' reports
+# Folders of the project scripts
+# A metal-only build (ECO_BASE) has only its final database, so its earlier stages are those of its base.
+BASE_DIR = $(or $(ECO_BASE),$(FLOW_DIR))
 REPORT_DIR ?= build
 
 # Clock tree insertion, skew and slew at each corner, each in a session of its own
@@ -296,8 +298,6 @@ port-paths: final $(VIEWS)/sennar_drp.spef
 	done; exit $$status
 
 # Instances of each stage by the step that added them
-# A metal-only build has only its final database, so the earlier stages are those of its base.
-BASE_DIR = $(or $(ECO_BASE),$(FLOW_DIR))
 instance-count: final
 	NETLIST=$(BASE_DIR)/1_synth.v \
 		DATABASES="$(BASE_DIR)/5_place.odb $(BASE_DIR)/6_cts.odb $(BASE_DIR)/7_route.odb $(BASE_DIR)/8_eco.odb $(FLOW_DIR)/final.odb" \
@@ -350,7 +350,7 @@ reset-x-final: final
 
 # Floorplan and scan targets, Vt mix and gated flops on the final database
 check-final: final
-	DATABASE=$(FLOW_DIR)/final.odb CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(FLOW_DIR)/final.odb FLOORPLAN=$(BASE_DIR)/2_floorplan.odb CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 check-cells-final: final
 	DATABASE=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_cells.tcl
