@@ -236,6 +236,7 @@ check-cells: place
 # uses no more threads than before.
 ci: model-check
 	$(MAKE) --no-print-directory -j 2 function-lane ci-flow
+	$(MAKE) --no-print-directory reset-x check-cells early
 
 .PHONY: function-lane
 function-lane:
@@ -243,7 +244,6 @@ function-lane:
 	$(MAKE) --no-print-directory function || status=1; \
 	$(MAKE) --no-print-directory function-stat-clear || status=1; \
 	exit $$status
-	$(MAKE) --no-print-directory reset-x check-cells early
 
 # Whole flow to GDS and the hand-off views
 .PHONY: flow signoff scan-shift power-ratio own-checks reset-x-final check-final check-cells-final power-sources-check \
