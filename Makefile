@@ -232,8 +232,8 @@ check-cells: place
 	DATABASE=$(FLOW_DIR)/5_place.odb $(OPENROAD) scripts/check_cells.tcl
 
 # Everything that CI runs
-# The function checks of 1.2 and of the 1.3 copy share one lane beside the flow, which still takes longer, so CI
-# uses no more threads than before.
+# The function checks of 1.2 and of the 1.3 copy run one after the other beside the flow, which takes longer than
+# both, so CI uses no more threads than before.
 ci: model-check
 	$(MAKE) --no-print-directory -j 2 function-lane ci-flow
 	$(MAKE) --no-print-directory reset-x check-cells early
