@@ -65,6 +65,7 @@ reason = "bit 1 alone marks SLVERR and DECERR; EXOKAY never comes back because t
 start = "build/flow/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9", "M7", "V7"]
+reason = "a metal-only change on the spare cells of release 1.2, with its wires below M7"
 
 [[goal]]
 figure = "cells_added"
