@@ -388,7 +388,8 @@ STAT_CLEAR_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(STAT_CLEAR_FLOW) DESIG
 	REPORT_DIR=$(STAT_CLEAR_BUILD)
 
 .PHONY: stat-clear-src stat-clear-synth stat-clear-synth-diff stat-clear-final stat-clear-handoff \
-	stat-clear-checks stat-clear-signoff function-stat-clear release-hash-check do-stat-clear-src
+	stat-clear-checks stat-clear-signoff function-stat-clear release-hash-check do-stat-clear-src stat-clear-cone \
+	stat-clear-refusals stat-clear-paths stat-clear-views stat-clear-gds-diff
 
 # Patched copy of the sources
 # The copy is redone when the content or the names of the sources or patches change, never by file dates.
@@ -447,12 +448,56 @@ stat-clear-signoff: release-threads
 	@status=0; \
 	$(MAKE) --no-print-directory stat-clear-handoff || status=1; \
 	$(MAKE) --no-print-directory stat-clear-synth-diff || status=1; \
+	$(MAKE) --no-print-directory stat-clear-cone || status=1; \
+	$(MAKE) --no-print-directory stat-clear-refusals || status=1; \
 	signoff run $(STAT_CLEAR_CONFIG) --out build/signoff/stat_clear -j $(SIGNOFF_THREADS) || status=1; \
 	$(STAT_CLEAR_MAKE) worst-paths || status=1; \
 	$(STAT_CLEAR_MAKE) -k $(STAT_CLEAR_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory stat-clear-paths || status=1; \
+	$(MAKE) --no-print-directory stat-clear-views || status=1; \
+	$(MAKE) --no-print-directory stat-clear-gds-diff || status=1; \
 	hashes=$$(cd $(STAT_CLEAR_FLOW) && sha256sum final.def final.gds) || status=1; \
 	echo "$$hashes" | sed 's/^/release 1.3 hash: /'; \
 	exit $$status
+
+# Next-state cones, proved with ABC
+# The front end's registers of the two syntheses, of which only stat_error may differ, and the patched 1.2
+# netlist's stat_error against the changed synthesis.
+STAT_CLEAR_REGISTER = u_frontend.stat_error$$_SDFF_PP0_
+stat-clear-cone: stat-clear-synth
+	$(PYTHON) scripts/eco_cone.py --liberty "$(CELL_FUNCTIONS)" --before $(FLOW_DIR)/1_synth.v \
+		--after $(STAT_CLEAR_FLOW)/1_synth.v --registers 'u_frontend.*' --expect-changed '$(STAT_CLEAR_REGISTER)'
+	$(PYTHON) scripts/eco_cone.py --liberty "$(CELL_FUNCTIONS)" --before $(FLOW_DIR)/final.v \
+		--patch $(STAT_CLEAR)/patch_list.tsv --after $(STAT_CLEAR_FLOW)/1_synth.v --registers '$(STAT_CLEAR_REGISTER)' \
+		--expect-changed
+
+# Bad patch lists, each refused by the metal-only stage
+stat-clear-refusals:
+	scripts/metal_eco_refusals.sh $(FLOW_DIR) tests/cases/metal_eco
+
+# Paths through the patch's spares at SS and FF, each corner in a session of its own
+stat-clear-paths:
+	@mkdir -p $(STAT_CLEAR_BUILD)/paths
+	@status=0; for corner in slow fast; do \
+		FLOW_DIR=$(STAT_CLEAR_FLOW) DATABASE=$(STAT_CLEAR_FLOW)/final.odb SPEF=$(STAT_CLEAR_FLOW)/final.spef \
+			CORNER=$$corner PATCH_LIST=$(STAT_CLEAR)/patch_list.tsv \
+			$(OPENROAD) scripts/eco_paths.tcl > $(STAT_CLEAR_BUILD)/paths/$$corner.log 2>&1 || status=1; \
+		grep -E "^(eco_paths|spare|Error)" $(STAT_CLEAR_BUILD)/paths/$$corner.log; \
+	done; exit $$status
+
+# Hand-off views of 1.3: the abstract must be that of 1.2, and the models must hold against flat timing
+stat-clear-views:
+	@status=0; \
+	cmp $(FLOW_DIR)/handoff/sennar_drp.lef $(STAT_CLEAR_FLOW)/handoff/sennar_drp.lef && \
+		echo "stat_clear: the 1.3 abstract equals the 1.2 one" || status=1; \
+	$(STAT_CLEAR_MAKE) handoff-compare || status=1; \
+	exit $$status
+
+# Layers whose shapes differ between the 1.2 and 1.3 streams, which are the masks of the change
+stat-clear-gds-diff:
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(FLOW_DIR)/final.gds \
+		$(STAT_CLEAR_FLOW)/final.gds > $(STAT_CLEAR_BUILD)/gds_diff.txt; \
+		status=$$?; cat $(STAT_CLEAR_BUILD)/gds_diff.txt; exit $$status
 
 # Function checks of the patched copy
 function-stat-clear: stat-clear-src
@@ -474,7 +519,7 @@ $(error ECO_BASE must be another folder than FLOW_DIR)
 endif
 PATCH_LIST ?= $(STAT_CLEAR)/patch_list.tsv
 export PATCH_LIST
-ECO_SCRIPTS = flow/metal_eco.sh $(sort $(wildcard flow/scripts/metal_eco*.tcl))
+ECO_SCRIPTS = flow/metal_eco.sh $(sort $(wildcard flow/scripts/metal_eco*))
 
 $(FLOW_DIR)/final.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.txt $(PATCH_LIST) $(ECO_SCRIPTS) FORCE
 	@for file in $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/flow_vars.tcl; do \

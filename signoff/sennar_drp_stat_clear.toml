@@ -84,6 +84,8 @@ figure = "cells_resized"
 max = 0
 
 # Nets that the change may route again
+# The patch list's 22 nets (9 new, 12 that gain a load and the flag's D net) and the 3 tie nets that its spares
+# leave. Every other net keeps its wires.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 25
