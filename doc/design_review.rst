@@ -209,3 +209,74 @@ keep the review's own numbers, 12 to 16, which are not those of the tables above
        within reach alone.
      - The spare map and the procedure in the integration notes. A later metal-only change is
        judged by sign-off's `frozen` check with `base_layers` kept.
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan of release 1.3 (the status-clear packet as a metal-only change on the rebuilt 1.2
+database) was reviewed once by reading it against the flow scripts, the sign-off configuration,
+the decoder's RTL and the records of releases 1.0 to 1.2. The rows keep the review's own numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 17
+     - Every incremental detailed route on an ECO-routed database of this block has at some point
+       stopped with DRT-1231 on an untouched SE pin (r19, r25, r29 round 1), and the only answer
+       that worked, routing every signal net again, took a hold path from +5.5 ps to -4.1 ps at FF
+       in r28. Release 1.2 holds +7.0 ps of hold, and the change may run no repair. A bound on
+       `nets_rerouted` that counts only the patch's nets ignores the neighbours that the router
+       moves.
+     - high
+     - The change routes its own nets alone, below M7, in a scratch database read from the DEF.
+       Every other net is held: as special wires for the global route, then as routed nets without
+       guides, which the detailed router keeps as they are while it checks every rule against them.
+       The merge refuses a route that changed any other net. A full reroute is no fallback.
+       `nets_rerouted` is bounded by the patch's 22 nets and the 3 tie nets that its spares leave.
+     - The change's route tried on release 1.2's database (runs/r36_metal_eco.rst: e1 to e4) and
+       the release runs' sign-off, `frozen` with M7 and V7 kept and `nets_rerouted` 25.
+   * - 18
+     - An R beat with SLVERR taken in cycle t sets `stat_error` at t + 3 if the fill engine holds no
+       beat, and later behind bank conflicts. A clear taken in cycle u clears it at u + 2. A test
+       of a clear in the same cycle as an error response sees the flag fall and rise again, never
+       meets the rule, and would pass an RTL in which the clear wins.
+     - medium
+     - doc/interface.rst gives the outcome at the ports: an error beat taken up to u - 2 - W is
+       cleared, one taken in u - 1 - W keeps the flag set, and one taken from u - W on sets it
+       again, with W = 0 on the first burst after idle. The wait W has no fixed bound in other
+       traffic (275 cycles in the bench's runs), so the plan's figure of about 19 cycles does not
+       hold, and the document gives the two bounds that do.
+     - The patched `axi_error` run, with error beats of the first burst after idle held at the
+       fabric from 4 cycles before to 1 cycle after the clear, and an RTL in which the clear wins
+       failing it.
+   * - 19
+     - The change's configuration was planned with its `[[inserted]]` entry and modes only. The 1.2
+       configuration also has three `[[allow]]` entries, three `[[macro]]` models, the
+       power-source include and `patience = 4`, without which `structure`, `macros`, `gatesim`
+       and `ir` fail or judge the wrong thing. It cannot include the 1.2 configuration, because
+       `files` and `design` cannot be overridden.
+     - medium
+     - signoff/sennar_drp_stat_clear.toml repeats every entry of the 1.2 configuration except
+       `files` and `design`.
+     - `signoff validate` and `--only lock,design,structure,macros` on a stand-in database, then
+       the release runs' sign-off of the change.
+   * - 20
+     - design.json lists twelve runs, the most that sign-off allows, so a new
+       `+test=status_clear` run fails `design`.
+     - medium
+     - The clear's tests go into the patched `axi_error`, `reset` and `mix` runs. The twelve runs
+       take 1.06 s together, and the workload case is unchanged.
+     - The patched bench in CI (`make function-stat-clear`) and `gatesim` on the 1.3 layout.
+   * - 21
+     - CI took 13 min 58 s, and 20 min 18 s beside release runs. A second function pass for the
+       changed copy would push it to about 25 minutes.
+     - medium
+     - The changed copy's function checks run after the 1.2 ones in one lane beside the flow,
+       which still takes longer, so CI uses no more threads than before.
+     - CI on the final head, with its time in the README.

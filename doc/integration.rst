@@ -651,46 +651,93 @@ Metal-only changes
 ------------------
 
 A later functional change can be made without new base layers. Every cell, fill cell included,
-keeps its master and its place, and only the wires and vias of the signal layers change, from V1 to
-M7. The base layers (wells, diffusion, gates and the cells' own layers up to M1) stay, and so do M8,
-V8 and M9, which carry the power grid. The change then needs new masks for the metal and via layers
-alone.
+keeps its master and its place, and only the wires and vias of the signal layers change. The base
+layers (wells, diffusion, gates and the cells' own layers) stay, and so do M8, V8 and M9, which carry
+the power grid. A change routed below M7 also keeps M7 and V7, which carry grid straps too. The
+change then needs new masks for M1 to M6 and V1 to V5 alone.
 
-Make such a change in the following steps.
+Release 1.3 is such a change: the status-clear packet (:doc:`interface`) in 10 spare cells of the
+groups 07 and 00 beside the front end. The release's RTL, bench, model, cases, constraints and flow
+stages stay as they are, so `make` keeps rebuilding the 1.2 database bit for bit, and
+`make release-hash-check` compares its `final.def` and `final.gds` with the hashes in
+doc/release.rst. The change is carried in `eco/stat_clear/`:
 
-1. Change the RTL and synthesize it again (`make synth`). The new netlist, not the release's,
-   is the reference of sign-off's `equiv` check (`files.synth`), and `rtl` compares the layout with
-   the changed RTL.
-2. Compare the new netlist with the release netlist and list the cone that changed: the registers
-   whose next state or output changed, the new registers and the logic between them.
-3. Map the cone onto spares within reach. Express it in the kinds of a group, and take each cell
-   from a complete group within 25 um of the registers that it joins (`make spare-check` lists the
-   groups and their places). A new register is a spare register, with its reset made in logic as
-   described above. A path that has to cross a unit takes the group's BUFx6f, and a new path that
-   misses hold at FF takes the group's hold buffers.
-4. Connect the spares in the database. Take dont_touch off the spares that you use and off their
-   group's tie nets first, because OpenDB refuses to connect a pin of a dont_touch instance
-   (ODB-0369) or to take one off a dont_touch net (ODB-0372). Take their inputs off the tie nets,
-   connect them, and disconnect the cells of the old logic, which stay where they are. Mark the
-   tie nets dont_touch again. Remove no cell and move none, and run neither `detailed_placement` nor
-   `filler_placement`.
-5. Route the changed nets in metal alone: a global route of the changed nets, a detailed route, and
-   the extraction.
-6. Close the timing with the spares within reach alone. Run no `repair_timing`, `repair_design`,
-   `repair_hold`, resize or flavour swap, because each of them changes or adds a cell. Where a path
-   fails, choose a nearer or faster spare, or add spare hold buffers in series.
-7. Sign the change off with a `[frozen]` entry that keeps the base layers, against the release's
-   final database. The `base_layers` item holds every cell, fill included, to the same master and
-   place, and the `layers` list holds the grid's layers to the same wires and vias.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - `rtl.patch`, `model.patch`, `bench.patch`
+     - the change to the front end, the reference model and its cases, and the testbench
+   * - `design.json`
+     - the design file of the patched copy, which sign-off's function checks read
+   * - `patch_list.tsv`
+     - each spare used, its cell, its connections, what it computes and the RTL signal of its
+       output
+
+The procedure below is the one that `make signoff` carries out after the 1.2 sign-off, and you can
+run each step on its own. Run them at the release thread count (`THREADS=8`).
+
+1. Make the patched copy. `make stat-clear-src` copies `rtl/`, `tb/`, `model/`, `models/`,
+   `tests/cases/` and `design.json` to `build/stat_clear/src`, applies every patch of
+   `eco/stat_clear/` with `patch -p1`, regenerates the cases and runs the model's checks. The copy
+   is redone when the content of a source or patch changes.
+2. Synthesize the copy (`make stat-clear-synth`, giving `build/stat_clear/flow/1_synth.v`). This
+   netlist, not the release's, is the reference of sign-off's `equiv` check (`files.synth`), and
+   `rtl` compares the layout with the changed RTL.
+3. Find the cone that changed. Synthesis maps the whole netlist anew, so the cells of the two
+   netlists can't be compared one by one. `make stat-clear-synth-diff` compares the logic between
+   registers of the whole netlist on random values, and `make stat-clear-cone` proves with ABC,
+   register by register, that only `u_frontend.stat_error` of the front end's 693 registers has
+   another next state. Its cone (127 cells in the 1.2 netlist, 144 in the new one) is the change.
+4. Map the cone onto spares within reach and write the patch list. Express the new next state in
+   the nets of the release netlist: here the old next state's own inputs, the header and take
+   terms that the decoder already computes, four type bits and the last bit of the pin slice, the
+   fill engine's error register and the reset. Take each cell from a group within 25 um of the
+   cells that it joins, and keep at least one unused cell of every kind in the group, so that the
+   group still serves a further change. The second step of `make stat-clear-cone` proves the
+   patched 1.2 netlist's next state of `stat_error` equal to the new netlist's before any layout
+   is touched.
+5. Run the metal-only stage (`make stat-clear-final`, which runs `flow/metal_eco.sh` on
+   `build/flow`). Its first step refuses a cell that is not a spare, a spare that another line
+   uses, a spare beyond 25 um of the nearest other cell on each of its nets, and a cell, net or pin
+   that the database does not hold (`make stat-clear-refusals` shows each refusal on a bad list in
+   `tests/cases/metal_eco`). It takes dont_touch off the used spares and their tie nets, connects
+   the spares, takes the old driver of the flag's D net off it (the cell stays and drives
+   nothing), marks the spares and tie nets dont_touch again and writes the edited layout.
+6. The stage routes the 25 changed nets (the patch's 22 and the 3 tie nets that the spares leave)
+   in a scratch database read from the DEF, on M2 to M6. Every other net is held: as special wires
+   for the global route, which then plans the changed nets alone, and as routed nets without
+   guides for the detailed route, which keeps such a net as it is and checks every rule against
+   it. The merge takes the changed nets' routes into the edited layout, refuses a route that
+   changed any other net, and writes `final.odb`, `final.def` and `final.v`. An extraction follows.
+   The stage runs no `repair_timing`, `repair_design`, `repair_hold`, resize, flavour swap,
+   `detailed_placement` or `filler_placement`.
+7. Close the timing with the spares within reach alone. `make stat-clear-paths` gives the worst
+   setup path at SS and hold path at FF through each spare. Where a path fails, choose a nearer or
+   faster spare, or add spare hold buffers in series.
+8. Sign the change off (`make stat-clear-signoff`): the stream and hand-off views of the 1.3
+   database, `signoff run signoff/sennar_drp_stat_clear.toml --out build/signoff/stat_clear`,
+   and the project's scripts on the 1.3 database. The configuration repeats every entry of the 1.2
+   one but `files` and `design`, and adds:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/release_1_2/final.odb"
+   start = "build/flow/final.odb"
    keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-   layers = ["M8", "V8", "M9"]
-   reason = "a metal-only change on the spare cells of release 1.2"
+   layers = ["M8", "V8", "M9", "M7", "V7"]
 
-The `clock_tree` item holds as long as the change adds no clock gate and moves no register to another
-branch. After the change the groups whose cells were used are no longer complete, so
-`make spare-check` lists them, and its reach figure shows what is left for a further change.
+with goals of no cell added, removed, moved or resized, and `nets_rerouted` at most 25. The
+`clock_tree` item holds as long as the change adds no clock gate and moves no register to another
+branch. `make spare-check` with the patch list (`PATCH_LIST`, which the 1.3 build sets) checks
+that each used spare is connected as listed and every other spare is as placed, and counts a group
+for the reach only while it keeps an unused cell of every kind. `make stat-clear-gds-diff` lists
+the layers whose shapes differ between the 1.2 and 1.3 streams, which are the masks of the change.
+
+The detailed router must not see the held nets as special wires. Against them it missed the
+corner-to-corner spacing of M2 and M3 (M2.S.6, M3.S.6) that sign-off's deck found, and the wire
+path iterator of OpenDB leaves out the router's patches (RECT), so the stage reads those from the
+DEF. A second route on the routed database itself first stopped on the release's old guides, which
+reach M7 (DRT-0155), and then crashed while writing its access points back
+(`odb::dbITerm::setAccessPoint`), so the route runs in a scratch database (runs/r36_metal_eco.rst).
