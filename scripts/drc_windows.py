@@ -25,9 +25,12 @@ def read_report(folder):
         report = json.loads(path.read_text())
         drc = report["checks"]["drc"]
         notes = drc["notes"]
-        gds = report["inputs"]["build/flow/final.gds"]
-    except (ValueError, KeyError, TypeError) as error:
-        raise Failure(f"{path} has no drc check, notes or GDS input: {error}")
+        streams = [value for key, value in report["inputs"].items() if key.endswith(".gds")]
+    except (ValueError, KeyError, TypeError, AttributeError) as error:
+        raise Failure(f"{path} has no drc check, notes or inputs: {error}")
+    if len(streams) != 1:
+        raise Failure(f"{path} lists {len(streams)} GDS inputs, not one")
+    gds = streams[0]
     counts = [NOTE.search(note) for note in notes]
     counts = [match for match in counts if match]
     if len(counts) != 1:
