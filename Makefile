@@ -463,11 +463,14 @@ stat-clear-signoff: release-threads
 # Next-state cones, proved with ABC
 # The front end's registers of the two syntheses, of which only stat_error may differ, and the patched 1.2
 # netlist's stat_error against the changed synthesis.
+# Every flavour's cells and the macros are read, because the cones hold all three flavours and end at macros.
 STAT_CLEAR_REGISTER = u_frontend.stat_error$$_SDFF_PP0_
+CONE_LIBERTY = "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*" \
+	"$(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib"
 stat-clear-cone: stat-clear-synth
-	$(PYTHON) scripts/eco_cone.py --liberty "$(CELL_FUNCTIONS)" --before $(FLOW_DIR)/1_synth.v \
+	$(PYTHON) scripts/eco_cone.py --liberty $(CONE_LIBERTY) --before $(FLOW_DIR)/1_synth.v \
 		--after $(STAT_CLEAR_FLOW)/1_synth.v --registers 'u_frontend.*' --expect-changed '$(STAT_CLEAR_REGISTER)'
-	$(PYTHON) scripts/eco_cone.py --liberty "$(CELL_FUNCTIONS)" --before $(FLOW_DIR)/final.v \
+	$(PYTHON) scripts/eco_cone.py --liberty $(CONE_LIBERTY) --before $(FLOW_DIR)/final.v \
 		--patch $(STAT_CLEAR)/patch_list.tsv --after $(STAT_CLEAR_FLOW)/1_synth.v --registers '$(STAT_CLEAR_REGISTER)' \
 		--expect-changed
 
