@@ -176,6 +176,8 @@ for net_name in sorted(changed):
 # Write the edited database for the route and the merge
 with open(os.path.join(out_dir, "metal_eco_nets.txt"), "w") as handle:
     handle.write("\n".join(sorted(changed)) + "\n")
+with open(os.path.join(out_dir, "metal_eco_pins.txt"), "w") as handle:
+    handle.write("\n".join(bterm.getName() for bterm in block.getBTerms()) + "\n")
 with open(os.path.join(out_dir, "metal_eco_dont_touch.txt"), "w") as handle:
     for inst in block.getInsts():
         if inst.isDoNotTouch():
@@ -185,7 +187,7 @@ with open(os.path.join(out_dir, "metal_eco_dont_touch.txt"), "w") as handle:
             handle.write(f"net {net.getName()}\n")
 tcl(f"write_db {out_dir}/metal_eco_edit.odb")
 tcl(f"write_def {out_dir}/metal_eco_edit.def")
-print(f"metal_eco: wrote {out_dir}/metal_eco_edit.odb, metal_eco_edit.def, metal_eco_nets.txt and "
-      "metal_eco_dont_touch.txt")
+print(f"metal_eco: wrote {out_dir}/metal_eco_edit.odb, metal_eco_edit.def, metal_eco_nets.txt, "
+      "metal_eco_pins.txt and metal_eco_dont_touch.txt")
 
 

@@ -69,6 +69,21 @@ for name in changed:
     if "+ ROUTED" not in routed[name] and len(connections(routed[name])) > 1:
         fail(f"net {name} has no route")
     edited[name] = routed[name]
+# Put the pins in the database's order
+# The DEF lists the supply pins first, and the database made from it would then hold its ports in
+# another order than the release's, which reorders the abstract's pins and the netlist's ports.
+with open(os.path.join(out_dir, "metal_eco_pins.txt")) as handle:
+    pin_order = handle.read().split()
+pins = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS\n", before, re.S | re.M)
+if pins is None:
+    fail("the edited DEF has no PINS section")
+pin_statements = {statement.split()[1]: statement
+                  for statement in re.findall(r"^\s*- .*?;\s*$", pins.group(2), re.S | re.M)}
+if sorted(pin_statements) != sorted(pin_order) or int(pins.group(1)) != len(pin_order):
+    fail("the edited DEF's pins are not the database's")
+before = (before[:pins.start()] + f"PINS {len(pin_order)} ;\n" +
+          "".join(pin_statements[name].strip("\n") + "\n" for name in pin_order) + "END PINS\n" +
+          before[pins.end():])
 merged = os.path.join(out_dir, "metal_eco_merged.def")
 with open(merged, "w") as handle:
     handle.write(before)
@@ -96,6 +111,10 @@ with open(os.path.join(out_dir, "metal_eco_dont_touch.txt")) as handle:
         item.setDoNotTouch(True)
         marked += 1
 print(f"metal_eco_merge: {marked} instances and nets marked dont_touch as before")
+read_order = [bterm.getName() for bterm in block.getBTerms()]
+if read_order != pin_order:
+    fail("the merged layout holds its pins in another order than the edited one")
+print(f"metal_eco_merge: {len(pin_order)} pins in the database's order")
 
 # Report the changed nets' wires
 units = block.getDbUnitsPerMicron()
