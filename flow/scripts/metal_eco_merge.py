@@ -4,6 +4,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 out_dir = os.environ["ECO_OUT"]
@@ -94,13 +95,15 @@ with open(merged, "w") as handle:
     handle.write(after)
 print(f"metal_eco_merge: {len(changed)} changed nets taken from the route into {merged}")
 
-# Read the merged layout and mark what the edited one had as dont_touch
-tcl(f"source {os.environ['FLOW_VARS']}")
-tcl("read_lef $::env(TECH_LEF)")
-tcl("read_lef $::env(SC_LEF)")
-tcl("foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }")
+# Read the merged layout into the edited database's technology and libraries
+# The release database carries the layer and via resistances that the flow set, which the LEF lacks, so a
+# database read from the LEF extracts other wire resistances (401 against 867 ohm on a clock leaf net).
+design.readDb(os.path.join(out_dir, "metal_eco_edit.odb"))
+odb.dbChip_destroy(design.getDb().getChip())
 tcl(f"read_def {merged}")
 block = design.getBlock()
+
+# Mark what the edited layout had as dont_touch
 marked = 0
 with open(os.path.join(out_dir, "metal_eco_dont_touch.txt")) as handle:
     for line in handle:
