@@ -124,3 +124,40 @@ against r33's database. Each was refused before anything was written:
 
 The refusal script itself fails when a list is not refused, which was seen with the committed patch
 list put among the bad ones.
+
+Trial of the 1.3 steps (t13)
+----------------------------
+
+`make stat-clear-signoff THREADS=8` in a clone at 59f9498, on r35's database, ran every 1.3 step
+of `make signoff` once before the release runs. It found three faults, each fixed before the release
+runs started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - fault
+     - fix
+   * - `make stat-clear-cone`
+     - the Liberty list held the RVT cells only, and the cone of the first register holds an
+       `AND4x1_ASAP7_75t_SL`
+     - every flavour and the macros are read (32df1a8)
+   * - `make stat-clear-views`
+     - the 1.3 abstract differed from 1.2's in the place of the VDD and VSS pins alone, because the
+       DEF lists the supply pins first and the database read from it kept that order
+     - the merged DEF lists the pins in the edited database's order, and the merge checks it
+       (6998d6f)
+   * - `make clock-report` on the 1.3 database
+     - insertion 385.0 to 422.5 ps at SS against 392.5 to 439.0 ps on 1.2, on an unchanged tree
+       (sign-off read 414.5 ps of mean arrival on both). The database read from the LEF lacked the
+       layer and via resistances that the flow had set, so the hand-off extraction gave a clock
+       leaf net 401 ohm against 867
+     - the merged DEF is read into the edited database's technology and libraries; the same net
+       then extracts to 867.2 ohm, as on 1.2 (28aece7)
+
+Apart from these, t13 passed: `SIGNOFF PASS sennar_drp: 30 passed; not applicable: antenna, rebuilt,
+levels, faults` with `frozen` judged (0 cells added, removed, moved or resized, 25 nets
+rerouted) and setup +21.1 ps at SS and hold +6.9 ps at FF, `--release` passed, every project script
+passed, the refusals, the cone proofs and the synthesis comparison passed, and `make handoff-compare`
+passed at SS and FF. Its database had the hashes 196167e9... (DEF) and 3ad6f583... (GDS), which the
+fixes above change.
