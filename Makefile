@@ -389,7 +389,7 @@ STAT_CLEAR_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(STAT_CLEAR_FLOW) DESIG
 
 .PHONY: stat-clear-src stat-clear-synth stat-clear-synth-diff stat-clear-final stat-clear-handoff \
 	stat-clear-checks stat-clear-signoff function-stat-clear release-hash-check do-stat-clear-src stat-clear-cone \
-	stat-clear-refusals stat-clear-paths stat-clear-views stat-clear-gds-diff
+	stat-clear-refusals stat-clear-paths stat-clear-views stat-clear-gds-diff stat-clear-picture
 
 # Patched copy of the sources
 # The copy is redone when the content or the names of the sources or patches change, never by file dates.
@@ -501,6 +501,12 @@ stat-clear-gds-diff:
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(FLOW_DIR)/final.gds \
 		$(STAT_CLEAR_FLOW)/final.gds > $(STAT_CLEAR_BUILD)/gds_diff.txt; \
 		status=$$?; cat $(STAT_CLEAR_BUILD)/gds_diff.txt; exit $$status
+
+# Picture of the change's wires beside the front end, from the two streams
+STAT_CLEAR_WINDOW = 18,14,42,36
+stat-clear-picture:
+	klayout -zz -r scripts/patch_image.py -rd before=$(FLOW_DIR)/final.gds -rd after=$(STAT_CLEAR_FLOW)/final.gds \
+		-rd window=$(STAT_CLEAR_WINDOW) -rd image=$(STAT_CLEAR_BUILD)/patch.png
 
 # Function checks of the patched copy
 function-stat-clear: stat-clear-src
