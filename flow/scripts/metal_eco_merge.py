@@ -95,13 +95,37 @@ with open(merged, "w") as handle:
     handle.write(after)
 print(f"metal_eco_merge: {len(changed)} changed nets taken from the route into {merged}")
 
-# Read the merged layout into the edited database's technology and libraries
+# Read the merged layout, and give its technology the release database's wire and via parasitics
 # The release database carries the layer and via resistances that the flow set, which the LEF lacks, so a
-# database read from the LEF extracts other wire resistances (401 against 867 ohm on a clock leaf net).
-design.readDb(os.path.join(out_dir, "metal_eco_edit.odb"))
-odb.dbChip_destroy(design.getDb().getChip())
+# database read from the LEF alone extracts other wire resistances (401 against 867 ohm on a clock leaf net).
+# Reading the DEF into the release database's own libraries instead left their access points to a block
+# that no longer exists, and a later detailed route of the layout crashed (sign-off's router check in r36).
+tcl(f"source {os.environ['FLOW_VARS']}")
+tcl("read_lef $::env(TECH_LEF)")
+tcl("read_lef $::env(SC_LEF)")
+tcl("foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }")
 tcl(f"read_def {merged}")
 block = design.getBlock()
+release_db = odb.dbDatabase.create()
+odb.read_db(release_db, os.path.join(out_dir, "metal_eco_edit.odb"))
+release_tech = release_db.getTech()
+tech_now = design.getDb().getTech()
+copied = 0
+for layer in release_tech.getLayers():
+    target = tech_now.findLayer(layer.getName())
+    if target is None:
+        fail(f"layer {layer.getName()} is missing from the LEF")
+    target.setResistance(layer.getResistance())
+    target.setCapacitance(layer.getCapacitance())
+    target.setEdgeCapacitance(layer.getEdgeCapacitance())
+    copied += 1
+for via in release_tech.getVias():
+    target = tech_now.findVia(via.getName())
+    if target is None:
+        fail(f"via {via.getName()} is missing from the LEF")
+    target.setResistance(via.getResistance())
+    copied += 1
+print(f"metal_eco_merge: parasitics of {copied} layers and vias taken from the release database")
 
 # Mark what the edited layout had as dont_touch
 marked = 0
