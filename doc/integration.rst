@@ -741,3 +741,7 @@ path iterator of OpenDB leaves out the router's patches (RECT), so the stage rea
 DEF. A second route on the routed database itself first stopped on the release's old guides, which
 reach M7 (DRT-0155), and then crashed while writing its access points back
 (`odb::dbITerm::setAccessPoint`), so the route runs in a scratch database (runs/r36_metal_eco.rst).
+The merged layout is read from the LEF into a database of its own, and the release database's
+layer and via parasitics, which the flow set and the LEF lacks, are copied into its technology.
+Read into the release database's own libraries instead, it kept their access points to the removed
+block, and sign-off's router check crashed on it (runs/r36_release_1_3.rst).

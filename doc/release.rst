@@ -322,6 +322,11 @@ another run. From 1.2 on, `make signoff` prints both hashes.
      - 8
      - `c16e07b400fb31e2cd97ca1d270e212dfe27a47c0f01e4199ff5c0a3328b9715`
      - `71c68c4cd90dd3175bcfc0da3a5446e1c2b8bacaf1c224522569ff4722a8d71c`
+   * - 1.3 (not signed off)
+     - 28aece7 (r36, r37)
+     - 8
+     - `196167e92bbad91612f4e4f3e41e1aaf1f9ee33e153494cb48947dc05915f817`
+     - `3ad6f5839f713508fba1118647632fecc2421a2c986f25725dfe02292b1482ec`
 
 Before and after
 ----------------
@@ -478,3 +483,174 @@ Known weaknesses of 1.2
      - changes no output, shown by a lockstep simulation (r05)
    * - no metal-only change has been made
      - the procedure in the integration notes is written, not yet run on a real change
+
+Release 1.3
+===========
+
+Release 1.3 adds the status-clear packet (type 4, :doc:`interface`) so that the NPU's driver can
+clear `stat_error` without a reset. It is a metal-only change of the release 1.2 database: 10 of
+its spare cells, in groups 07 and 00 beside the front end, carry the new next state of
+`stat_error`, and only wires and vias of M1 to M6 and V1 to V5 change. Every cell keeps its master
+and place, and M7, V7, M8, V8 and M9 keep every shape.
+
+The 1.2 design stays as committed, so `make` rebuilds its database bit for bit. The change is kept
+in `eco/stat_clear/`: patches to the RTL, the reference model with its cases and the testbench,
+which make applies to a copy in `build/stat_clear/src`, the copy's design file, and the patch list
+that the metal-only stage `flow/metal_eco.sh` reads. The procedure is in the integration notes.
+
+* The copy is synthesized for sign-off's `equiv` reference, and `scripts/eco_cone.py` proves that
+  only `u_frontend.stat_error` of the front end's 693 registers changes its next state, and that
+  the patched 1.2 netlist computes the new one.
+* The metal-only stage refuses a cell that is not a spare, a spare used twice, a spare beyond 25 um
+  of its nets' cells, and an unknown cell, net or pin. It routes the 25 changed nets in a scratch
+  database with every other net held, and merges their routes into the edited layout.
+* signoff/sennar_drp_stat_clear.toml repeats the 1.2 configuration but for `files` and `design`,
+  and adds a `[frozen]` table on the rebuilt 1.2 `final.odb` that keeps the base layers, pins,
+  pin order, outline and clock tree, and M7, V7, M8, V8 and M9, with goals of no cell added,
+  removed, moved or resized and at most 25 nets rerouted.
+* `scripts/check_release_hash.py` compares the rebuilt 1.2 `final.def` and `final.gds` with the
+  hashes above and fails on a mismatch.
+
+Status
+------
+
+Release 1.3 is built and checked, but not signed off. Two runs of `make signoff` at the release
+count of 8 threads, each in a clean clone of 28aece7 with an empty build folder and an empty HOME,
+ran side by side and uninterrupted (r36 and r37). In each, the rebuilt 1.2 database had the 1.2
+hashes and `signoff run signoff/sennar_drp.toml` gave `SIGNOFF PASS sennar_drp: 29 passed` on it.
+On the 1.3 database `signoff run signoff/sennar_drp_stat_clear.toml` passed 29 checks, `frozen`
+judged among them, and ended with `SIGNOFF FAIL`, because its router check crashed (signal 11) while
+reading the database: `ERROR routing 5 of 6 items passed`. Both runs wrote the same 1.3
+`final.def` and `final.gds` (runs/r36_release_1_3.rst).
+
+The crash came from the metal-only stage's merge step at 28aece7, which read the merged layout into
+the release database's own libraries, whose access points still pointed at the removed block.
+Commit 1304d32 reads the layout into a database of its own from the LEF and copies the release
+database's layer and via parasitics into it. On r36's route the fixed merge writes the same
+`final.def`, its clock leaf net extracts to the same 867.2 ohm, and sign-off's router check passes
+on it (`PASS routing 6 of 6`). Two release runs of 1304d32, with `--release` on the first, are the
+next work.
+
+The 1.3 hashes below are those of r36 and r37.
+
+Before and after
+----------------
+
+The 1.2 column comes from r33 (b8a411c), the 1.3 column from r36's 1.3 database (28aece7), with the
+project's scripts unless a row names sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target of 1.3
+     - 1.2 (r33)
+     - 1.3 (r36)
+   * - spare cells used
+     - from groups within 25 um
+     - none
+     - 10 of 676, groups 07 and 00
+   * - registers from a group with an unused cell of every kind
+     - at most 25 um
+     - 22.9 um
+     - 22.9 um
+   * - instances without fill, decap, taps and endcaps
+     - those of 1.2
+     - 56,717
+     - 56,717
+   * - cells added, removed, moved, resized (sign-off `frozen`)
+     - 0
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off `frozen`)
+     - at most 25
+     -
+     - 25, no other net
+   * - wire of the changed nets
+     -
+     -
+     - 594.0 um on M2 to M6
+   * - setup at SS, hold at FF (sign-off)
+     - at least +15 ps and +5 ps
+     - +21.1, +7.0 ps
+     - +21.1, +6.9 ps
+   * - paths through the spares, setup at SS and hold at FF
+     - +15 ps, +5 ps
+     -
+     - +244.3, +67.4 ps
+   * - clock insertion and skew at SS
+     - 450 ps, 50 ps
+     - 392.5 to 439.0 ps, 46.5 ps
+     - 392.5 to 439.0 ps, 46.5 ps
+   * - SLVT share, gated flops
+     - 32%, 90%
+     - 12.5%, 92.6%
+     - 12.5%, 92.6%
+   * - standard-cell power at full load, TT
+     - at most 27.3 mW
+     - 26.35 mW
+     - 26.35 mW
+   * - power on the workload at TT (sign-off)
+     -
+     - 116.5 mW
+     - 116.5 mW
+   * - hand-off abstract
+     - equal to 1.2's
+     -
+     - equal (df5431d5...)
+   * - second clean run
+     - same `final.def` and `final.gds`
+     - r33, r34
+     - r36, r37
+
+Masks
+-----
+
+`make stat-clear-gds-diff` compared the 1.2 and 1.3 streams layer by layer:
+
+.. code-block:: text
+
+   differing layers: 19/0 (M1 drawing), 20/0 (M2 drawing), 21/0 (V1 drawing), 25/0 (V2 drawing),
+   30/0 (M3 drawing), 35/0 (V3 drawing), 40/0 (M4 drawing), 45/0 (V4 drawing), 50/0 (M5 drawing),
+   55/0 (V5 drawing), 60/0 (M6 drawing)
+
+The change therefore needs new masks for M1 to M6 and V1 to V5. V6, M7, V7, M8, V8, M9 and every base
+layer keep every shape. M1 changes where the new vias to the spares' pins land. r36 and r37 gave this
+list, and so did t13, whose 1.3 `final.gds` has their hash.
+
+Known weaknesses of 1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - an AXI error's latency to `stat_error` has no fixed bound
+     - a beat waits behind the bank arbiter as long as samples of its half issue (275 cycles in the
+       bench's runs), not about 19 cycles as planned; doc/interface.rst gives the exact window on
+       the first burst after idle and two bounds at the ports otherwise
+   * - insertion 439.0 ps at SS, the latest pins three partial-sum tag registers
+     - a shift chain whose only load is a select at the front end drew them 217 um west of their
+       branch; a metal-only change can't move them. The next base-layer release would move each
+       register over 150 um from its gate's median to that branch (runs/r33_clock_findings.rst)
+   * - clock network power 8.29 mW against 7.53 mW in 1.1
+     - 439 delay cells of the second balancing, 0.52 mW; the next base-layer release would bring the
+       late end down at the tree stage instead, an estimated 0.2 to 0.3 mW
+   * - hold at FF +6.9 ps
+     - under 2 ps over the +5 ps target, at the ECO's repair margin of 1.2
+   * - the 1.3 power figures come from the 1.2 bench's runs
+     - the power script reads the checkout's bench and cases, which send no status clear; the
+       workload case is the same in both
+   * - the 1.3 database lists its instances and nets in another order than 1.2's
+     - it is read from a DEF, so its netlist (`final.v`, the hand-off netlist) has the cells of 1.2
+       in another order; the pins and the abstract keep 1.2's order
+   * - the deck ran on 128 of 297 windows
+     - three draws (default, seeds 2 and 3) on the 1.3 stream
+   * - the synthesis comparison outside the front end rests on random values
+     - `scripts/synth_diff.py` runs 262,144 vectors over the whole netlist; the proof of
+       `scripts/eco_cone.py` covers the front end's 693 registers, and sign-off's `equiv` the whole
+       layout against the new netlist
+   * - straddling-load power below full load, SRAM views typical-only, spare register size,
+       DRT-1231 cause unknown, mutant 101
+     - as in 1.2

@@ -252,6 +252,87 @@ routed have no overflow or DRC figure.
      - router 0; deck 0 judged markers
      - 7,947.6 (sign-off)
      - r33_release_1_2
+   * - rebuild of the 1.2 database; clean clone of 31ee068, 8 threads (r35)
+     - GDS, sign-off and the project's scripts: SIGNOFF PASS, the 1.2 hashes of final.def and final.gds
+     - +21.1 (sign-off, SS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers
+     - 7,947.6 (sign-off)
+     - r36_metal_eco
+   * - metal-only trial e1: route on the edited database, other nets special
+     - detailed route of the 25 changed nets; DRT-0155 on old guides, then a crash writing access points
+     -
+     -
+     -
+     - 0
+     - router 4 when it crashed
+     -
+     - r36_metal_eco
+   * - metal-only trial e2: route in a scratch database from the DEF, other nets as special wires
+     - merged layout, sign-off
+     - +21.1 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - router 0; sign-off: 9 corner-to-corner spacings (M2, M3)
+     - 7,947.6 (sign-off)
+     - r36_metal_eco
+   * - metal-only trial e3: e2 with the router's patches in the special wires
+     - merged layout, sign-off's routing and deck
+     -
+     -
+     -
+     - 0
+     - router 0; sign-off: 7 M3 corner spacings (deck 4)
+     -
+     - r36_metal_eco
+   * - metal-only trial e4: held nets special for the global route, routed nets without guides for the detailed route
+     - merged layout
+     -
+     -
+     -
+     - 0
+     - router 0, no held net changed
+     -
+     - r36_metal_eco
+   * - trial of the 1.3 steps of make signoff on r35's database (e4's stage)
+     - 1.3 database, sign-off and the project's scripts: SIGNOFF PASS (30 passed, frozen judged), --release passes
+     - +21.1 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers in the default draw and seeds 2 and 3 (128 of 297 windows)
+     - 7,947.6 (sign-off)
+     - r36_release_1_3
+   * - release 1.3 run; clean clone of 28aece7, 8 threads (r36)
+     - 1.2 rebuilt with its hashes and SIGNOFF PASS; 1.3 built, sign-off FAIL: the router check crashed reading the database, 29 checks passed
+     - +21.1 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - router check crashed; deck 0 judged markers in three draws, 128 of 297 windows
+     - 7,947.6 (sign-off)
+     - r36_release_1_3
+   * - second release 1.3 run, side by side with r36; clean clone of 28aece7, 8 threads (r37)
+     - as r36, the same 1.3 final.def and final.gds
+     - +21.1 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - router check crashed; deck 0 judged markers
+     - 7,947.6 (sign-off)
+     - r36_release_1_3
+   * - merge of 1304d32 on r36's route files
+     - 1.3 database, sign-off's router check alone: PASS 6 of 6
+     -
+     -
+     -
+     - 0
+     - router check 0
+     -
+     - r36_release_1_3
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -264,4 +345,7 @@ r19_eco_route (the ECO routed in a process of its own, and the release run), r20
 and the signed-off release run), r22_hold_breakdown (hold buffers of release 1.0 by stage, class and
 cause, and the estimate-to-extraction gap by stage), r23_handoff_models (timing models against flat
 timing in both directions), r26_delay_cells (the tree's delay cells ahead of the branch drivers,
-clock-tree trials), r27_eco_reroute (DRT-1231 in the repair rounds and a full detailed route).
+clock-tree trials), r27_eco_reroute (DRT-1231 in the repair rounds and a full detailed route), r33_clock_findings (the
+latest clock pins and the delay cells of the second balancing on release 1.2), r36_metal_eco (the
+metal-only stage of release 1.3, its trials and the 1.2 rebuild), r36_release_1_3 (the release
+1.3 runs).
