@@ -527,8 +527,8 @@ The crash came from the metal-only stage's merge step at 28aece7, which read the
 the release database's own libraries, whose access points still pointed at the removed block.
 Commit 1304d32 reads the layout into a database of its own from the LEF and copies the release
 database's layer and via parasitics into it. On r36's route the fixed merge writes the same
-`final.def`, its clock leaf net extracts to the same 867.2 ohm, and sign-off's router check passes
-on it (`PASS routing 6 of 6`). Two release runs of 1304d32, with `--release` on the first, are the
+`final.def`, its clock leaf net extracts to the same 867.2 ohm, and the whole 1.3 sign-off passes on
+it (`SIGNOFF PASS sennar_drp: 30 passed`), outside a release run. Two release runs of 1304d32, with `--release` on the first, are the
 next work.
 
 The 1.3 hashes below are those of r36 and r37.

@@ -80,11 +80,14 @@ as in trial e1. 1304d32 reads the layout from the LEF again and copies the relea
 and via parasitics into its technology. Run on r36's own edit and route files, the fixed merge
 wrote the same `final.def` (196167e9...), its extraction gave the clock leaf net
 `clknet_leaf_2_clk_regs` 867.2 ohm as in 1.2 and in r36, and sign-off's router check passed on the
-result:
+result, alone and then in a whole run of the 1.3 configuration (with r36's netlist of the copy and
+r36's stream):
 
 .. code-block:: text
 
    PASS  routing      6 of 6 items passed, 327 s
+   PASS  routing      6 of 6 items passed, 422 s
+   SIGNOFF PASS sennar_drp: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every other check of the 1.3 sign-off passed in both runs: `frozen` with 0 cells added, removed,
 moved or resized and 25 nets rerouted, `equiv` against the changed netlist, `rtl` against the

@@ -325,7 +325,7 @@ routed have no overflow or DRC figure.
      - 7,947.6 (sign-off)
      - r36_release_1_3
    * - merge of 1304d32 on r36's route files
-     - 1.3 database, sign-off's router check alone: PASS 6 of 6
+     - 1.3 database, sign-off's router check alone (PASS 6 of 6), then the whole 1.3 sign-off: SIGNOFF PASS, 30 passed
      -
      -
      -

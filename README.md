@@ -24,8 +24,8 @@ builds 1.3 and signs it off with signoff/sennar_drp_stat_clear.toml.
 The crash came from the metal-only stage's merge step, which at 28aece7 read the merged layout into
 the release database's own libraries, whose access points still pointed at the removed block.
 Commit 1304d32 reads it into a database of its own and copies the release database's wire and via
-parasitics. On r36's route it writes the same `final.def`, and sign-off's router check passes on the
-result (6 of 6, runs/r36_release_1_3.rst). Two release runs of 1304d32 are the next work. Both r36
+parasitics. On r36's route it writes the same `final.def`, and the whole 1.3 sign-off gives `SIGNOFF PASS
+sennar_drp: 30 passed` on the result (runs/r36_release_1_3.rst), which is not yet a release run. Two release runs of 1304d32 are the next work. Both r36
 and r37 ran uninterrupted from clean clones with empty build folders and HOMEs at 8 threads, gave
 SIGNOFF PASS on the rebuilt 1.2 database with its hashes, and wrote the same 1.3 `final.def` and
 `final.gds`. Every figure below comes from r36's 1.3 database unless its row names another run. The
@@ -35,7 +35,7 @@ the change's wires beside the front end.
 | release 1.3 target | 1.2 (r33) | 1.3 (r36) | status |
 |---|---|---|---|
 | the rebuilt 1.2 database has the 1.2 hashes, SIGNOFF PASS on it | c16e07b4... / 71c68c4c... | the same in r36 and r37, SIGNOFF PASS (29 passed) | met |
-| SIGNOFF PASS of the change's configuration, `frozen` judged, `equiv` and `rtl` against the changed netlist and RTL, `gatesim` with the changed bench; `--release` | (frozen not applicable) | r36 and r37: 29 passed (`frozen`, `equiv`, `rtl`, `gatesim` with the changed bench among them), `routing` ERROR: the router check crashed reading the database; on the database of the fixed merge (1304d32) the router check passes, 6 of 6; `--release` not run to its end | open |
+| SIGNOFF PASS of the change's configuration, `frozen` judged, `equiv` and `rtl` against the changed netlist and RTL, `gatesim` with the changed bench; `--release` | (frozen not applicable) | r36 and r37: 29 passed (`frozen`, `equiv`, `rtl`, `gatesim` with the changed bench among them), `routing` ERROR: the router check crashed reading the database; on the database of the fixed merge (1304d32) from r36's route, SIGNOFF PASS, 30 passed; `--release` not run to its end | open |
 | no cell added, removed, moved or resized; nets rerouted at most the patch's 22 nets and 3 tie nets | | 0 added, 0 removed, 0 moved, 0 resized; 25 nets rerouted, no other net | met |
 | setup at SS at least +15 ps, hold at FF at least +5 ps, every mode (sign-off) | +21.1, +7.0 ps | +21.1, +6.9 ps | met |
 | paths through the spares | | worst setup +244.3 ps at SS, worst hold +67.4 ps at FF | met |
