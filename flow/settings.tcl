@@ -25,6 +25,11 @@ set m9_strap_width 1.9
 set m9_strap_step 2.9
 set m9_straps_per_pad 8
 
+# Scan
+# The register that applies test_mode to the macros must hold its value through shift and capture, so it
+# stays a plain flop outside the chains.
+set non_scan_registers {u_clkctrl.test_mode_applied*}
+
 # Placement
 # Scan flops and clock gates stay free for sizing here, unlike in synthesis.
 set dont_use_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */DFFLQ*}

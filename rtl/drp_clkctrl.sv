@@ -4,6 +4,7 @@ module drp_clkctrl (
     input  logic clk,
     input  logic rst_n,
     input  logic scan_en,
+    input  logic test_mode,
     input  logic mbist_mode,
 
     input  logic work,
@@ -33,6 +34,8 @@ module drp_clkctrl (
     output logic reset_tilebuf,
     output logic reset_psum,
     output logic reset_mbist,
+    output logic reset_ports,
+    output logic test_mode_applied,
     output logic m_axi_aresetn
 );
 
@@ -83,22 +86,39 @@ module drp_clkctrl (
         reset_mbist <= reset_root;
     end
 
+    // Clear the pin slices from the root register.
+    // Their valid and ready outputs are then low from the first cycle of the unit reset, because
+    // the slice registers update one edge before the unit registers see their reset.
+    assign reset_ports = reset_root;
+
     // Drive the fabric reset from the fill engine's reset register.
-    // It falls in the cycle in which the fill engine's AR slice clears, so m_axi_arvalid is never
-    // high while m_axi_aresetn is low, and it is low exactly while the fill engine holds its reset state.
+    // The AR slice is already clear when it falls, so m_axi_arvalid is never high while
+    // m_axi_aresetn is low, and it is low exactly while the fill engine holds its reset state.
     always_ff @(posedge clk) begin
         m_axi_aresetn <= !reset_seqfill;
     end
 
+    // Apply test_mode to the macros only while the units are in reset.
+    // Writes of offset beats taken just before rst_n fell are still on their way to the macros in
+    // the first cycles of reset, and when test mode ends the units hold scan data until their reset
+    // clears it. This register is kept out of the scan chains, so it holds its value through shift
+    // and capture.
+    always_ff @(posedge clk) begin
+        if (reset_frontend) begin
+            test_mode_applied <= test_mode;
+        end
+    end
+
     // Compute the gate enables one cycle ahead of the work they clock.
-    // The root register forces them open in the same cycle as the unit reset registers
-    // assert, so every gated unit gets an edge with its reset high.
+    // The pin register forces them open one cycle before the unit reset registers assert, so that
+    // the pin slices behind the gates get the edge that clears them, and every gated unit gets an
+    // edge with its reset high.
     logic seqfill_busy;
     logic force_open;
     logic enabled_lanes;
 
     assign seqfill_busy = sequencer_busy | fill_busy;
-    assign force_open = reset_root | mbist_mode;
+    assign force_open = reset_pin | reset_root | mbist_mode;
 
     always_ff @(posedge clk) begin
         enabled_coordgen <= force_open | work | coordgen_busy | offset_write_valid;

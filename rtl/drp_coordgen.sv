@@ -4,7 +4,7 @@ module drp_coordgen (
     input  logic             clk,
     input  logic             reset,
     input  logic             enabled,
-    input  logic             test_mode,
+    input  logic             test_mode_applied,
 
     input  logic             region_valid,
     output logic             region_ready,
@@ -97,20 +97,20 @@ module drp_coordgen (
     end
 
     sram_256x64 u_offset_ram (
-        .clk         (clk),
-        .reset       (reset),
-        .test_mode   (test_mode),
-        .enable      (store_enable),
-        .write       (store_write),
-        .address     (store_address),
-        .write_data  (offset_write_data),
-        .read_data   (store_data),
-        .bist_enable (bist_enable),
-        .bist_write  (bist_write),
-        .bist_read   (bist_read),
-        .bist_address(bist_address),
-        .bist_data   (bist_data),
-        .bist_error  (bist_error)
+        .clk              (clk),
+        .reset            (reset),
+        .test_mode_applied(test_mode_applied),
+        .enable           (store_enable),
+        .write            (store_write),
+        .address          (store_address),
+        .write_data       (offset_write_data),
+        .read_data        (store_data),
+        .bist_enable      (bist_enable),
+        .bist_write       (bist_write),
+        .bist_read        (bist_read),
+        .bist_address     (bist_address),
+        .bist_data        (bist_data),
+        .bist_error       (bist_error)
     );
 
     // Run the footprint pass

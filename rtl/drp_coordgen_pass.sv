@@ -607,6 +607,7 @@ module drp_coordgen_pass (
     ) u_sample_slice (
         .clk      (clk),
         .reset    (reset),
+        .clear    (1'b0),
         .in_valid (s4_valid),
         .in_ready (advance),
         .in_data  (sample_in),

@@ -3,6 +3,7 @@
 module drp_fill (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_ports,
     input  logic         enabled,
 
     input  logic         tile_valid,
@@ -130,6 +131,7 @@ module drp_fill (
     ) u_ar_slice (
         .clk      (clk),
         .reset    (reset),
+        .clear    (reset_ports),
         .in_valid (burst_valid),
         .in_ready (burst_ready),
         .in_data  (burst_block),
@@ -149,6 +151,7 @@ module drp_fill (
     ) u_r_slice (
         .clk      (clk),
         .reset    (reset),
+        .clear    (reset_ports),
         .in_valid (m_axi_rvalid),
         .in_ready (m_axi_rready),
         .in_data  ({m_axi_rresp[1], m_axi_rdata}),

@@ -3,7 +3,8 @@
 module drp_frontend (
     input  logic             clk,
     input  logic             reset,
-    input  logic             test_mode,
+    input  logic             reset_ports,
+    input  logic             test_mode_applied,
 
     input  logic [63:0]      rgn_data,
     input  logic             rgn_valid,
@@ -72,6 +73,7 @@ module drp_frontend (
     ) u_pin_slice (
         .clk      (clk),
         .reset    (reset),
+        .clear    (reset_ports),
         .in_valid (rgn_valid),
         .in_ready (rgn_ready),
         .in_data  ({rgn_last, rgn_data}),
@@ -445,20 +447,20 @@ module drp_frontend (
 
     // Queue macro
     sram_32x46 u_queue_ram (
-        .clk         (clk),
-        .reset       (reset),
-        .test_mode   (test_mode),
-        .enable      (queue_read || queue_write),
-        .write       (queue_write),
-        .address     (queue_read ? read_pointer : write_pointer),
-        .write_data  (enqueue_desc),
-        .read_data   (queue_read_data),
-        .bist_enable (bist_enable),
-        .bist_write  (bist_write),
-        .bist_read   (bist_read),
-        .bist_address(bist_address),
-        .bist_data   (bist_data),
-        .bist_error  (bist_error)
+        .clk              (clk),
+        .reset            (reset),
+        .test_mode_applied(test_mode_applied),
+        .enable           (queue_read || queue_write),
+        .write            (queue_write),
+        .address          (queue_read ? read_pointer : write_pointer),
+        .write_data       (enqueue_desc),
+        .read_data        (queue_read_data),
+        .bist_enable      (bist_enable),
+        .bist_write       (bist_write),
+        .bist_read        (bist_read),
+        .bist_address     (bist_address),
+        .bist_data        (bist_data),
+        .bist_error       (bist_error)
     );
 
     // Head register

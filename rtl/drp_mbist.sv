@@ -32,6 +32,16 @@ module drp_mbist #(
     logic [7:0] address;
     logic [1:0] drain_count;
     logic       start_previous;
+    logic       mode_applied;
+
+    // Take mbist_mode only while the controller is in reset.
+    // The wrappers switch to the BIST port on bist_enable, which would block functional writes still
+    // on their way to the macros in the first cycles of reset.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            mode_applied <= mbist_mode;
+        end
+    end
 
     // Detect a rising start
     logic start_rise;
@@ -70,7 +80,7 @@ module drp_mbist #(
         end else begin
             case (state)
                 IDLE: begin
-                    if (start_rise && mbist_mode) begin
+                    if (start_rise && mode_applied) begin
                         state <= RUN;
                     end
                 end
@@ -113,7 +123,7 @@ module drp_mbist #(
             bist_write <= 1'b0;
             bist_read <= 1'b0;
         end else begin
-            bist_enable <= mbist_mode;
+            bist_enable <= mode_applied;
             bist_write <= (state == RUN) && (phase || (element == 3'd0));
             bist_read <= (state == RUN) && !phase && (element != 3'd0);
         end

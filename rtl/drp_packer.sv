@@ -3,6 +3,7 @@
 module drp_packer (
     input  logic             clk,
     input  logic             reset,
+    input  logic             reset_ports,
     input  logic             enabled,
 
     input  logic             bin_valid,
@@ -241,6 +242,7 @@ module drp_packer (
     ) u_pool_slice (
         .clk      (clk),
         .reset    (reset),
+        .clear    (reset_ports),
         .in_valid (beat_valid),
         .in_ready (beat_ready),
         .in_data  (beat),

@@ -4,7 +4,7 @@ module drp_psum (
     input  logic             clk,
     input  logic             reset,
     input  logic             enabled,
-    input  logic             test_mode,
+    input  logic             test_mode_applied,
 
     input  logic             lane_valid,
     input  logic [11:0]      lane_tag,
@@ -80,21 +80,21 @@ module drp_psum (
         end
 
         rf_64x64 u_ram (
-            .clk          (clk),
-            .reset        (reset),
-            .test_mode    (test_mode),
-            .read_enable  (read_enable),
-            .read_address (read_address),
-            .read_data    (read_data[k]),
-            .write_enable (write_enable),
-            .write_address(w_tag[5:0]),
-            .write_data   (write_data[k]),
-            .bist_enable  (bist_enable),
-            .bist_write   (bist_write),
-            .bist_read    (bist_read),
-            .bist_address (bist_address),
-            .bist_data    (bist_data),
-            .bist_error   (bist_error[k])
+            .clk              (clk),
+            .reset            (reset),
+            .test_mode_applied(test_mode_applied),
+            .read_enable      (read_enable),
+            .read_address     (read_address),
+            .read_data        (read_data[k]),
+            .write_enable     (write_enable),
+            .write_address    (w_tag[5:0]),
+            .write_data       (write_data[k]),
+            .bist_enable      (bist_enable),
+            .bist_write       (bist_write),
+            .bist_read        (bist_read),
+            .bist_address     (bist_address),
+            .bist_data        (bist_data),
+            .bist_error       (bist_error[k])
         );
     end
 

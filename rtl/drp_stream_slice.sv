@@ -5,6 +5,7 @@ module drp_stream_slice #(
 ) (
     input  logic             clk,
     input  logic             reset,
+    input  logic             clear,
     input  logic             in_valid,
     output logic             in_ready,
     input  logic [WIDTH-1:0] in_data,
@@ -22,8 +23,10 @@ module drp_stream_slice #(
     assign give = out_valid & out_ready;
 
     // Output register, refilled from the spare entry first
+    // clear empties both entries and lowers ready one cycle ahead of the unit's reset, so that no
+    // transfer completes at the pins in the first cycle of that reset.
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || clear) begin
             out_valid <= 1'b0;
         end else if (!out_valid || give) begin
             out_valid <= spare_valid | take;
@@ -45,7 +48,7 @@ module drp_stream_slice #(
     assign spare_next = (out_valid && !give) && (spare_valid || take);
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || clear) begin
             spare_valid <= 1'b0;
         end else begin
             spare_valid <= spare_next;
@@ -60,7 +63,7 @@ module drp_stream_slice #(
 
     // Ready is registered: high while the spare entry is free
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || clear) begin
             in_ready <= 1'b0;
         end else begin
             in_ready <= !spare_next;

@@ -4,7 +4,7 @@ module drp_tilebuf (
     input  logic             clk,
     input  logic             reset,
     input  logic             enabled,
-    input  logic             test_mode,
+    input  logic             test_mode_applied,
 
     input  logic [7:0]       bank_enable,
     input  logic [7:0]       bank_write,
@@ -38,20 +38,20 @@ module drp_tilebuf (
     // Bank macros, driven straight from the arbiter in stage G
     for (genvar b = 0; b < 8; b++) begin : g_bank
         sram_256x64 u_bank (
-            .clk         (clk),
-            .reset       (reset),
-            .test_mode   (test_mode),
-            .enable      (bank_enable[b]),
-            .write       (bank_write[b]),
-            .address     (bank_address[b]),
-            .write_data  (bank_write_data[b]),
-            .read_data   (read_data[b]),
-            .bist_enable (bist_enable),
-            .bist_write  (bist_write),
-            .bist_read   (bist_read),
-            .bist_address(bist_address),
-            .bist_data   (bist_data),
-            .bist_error  (bist_error[b])
+            .clk              (clk),
+            .reset            (reset),
+            .test_mode_applied(test_mode_applied),
+            .enable           (bank_enable[b]),
+            .write            (bank_write[b]),
+            .address          (bank_address[b]),
+            .write_data       (bank_write_data[b]),
+            .read_data        (read_data[b]),
+            .bist_enable      (bist_enable),
+            .bist_write       (bist_write),
+            .bist_read        (bist_read),
+            .bist_address     (bist_address),
+            .bist_data        (bist_data),
+            .bist_error       (bist_error[b])
         );
     end
 
@@ -62,7 +62,7 @@ module drp_tilebuf (
         if (reset) begin
             read_pending <= '0;
         end else begin
-            read_pending <= bank_enable & ~bank_write & {8{~test_mode}};
+            read_pending <= bank_enable & ~bank_write & {8{~test_mode_applied}};
         end
     end
 

@@ -3,7 +3,7 @@
 module rf_64x64 (
     input  logic        clk,
     input  logic        reset,
-    input  logic        test_mode,
+    input  logic        test_mode_applied,
     input  logic        read_enable,
     input  logic [5:0]  read_address,
     output logic [63:0] read_data,
@@ -32,14 +32,14 @@ module rf_64x64 (
     // Select the BIST port; test mode keeps the array idle
     always_comb begin
         if (bist_enable) begin
-            macro_read = bist_read & in_range & ~test_mode;
-            macro_write = bist_write & in_range & ~test_mode;
+            macro_read = bist_read & in_range & ~test_mode_applied;
+            macro_write = bist_write & in_range & ~test_mode_applied;
             macro_read_address = bist_address[5:0];
             macro_write_address = bist_address[5:0];
             macro_write_data = {64{bist_data}};
         end else begin
-            macro_read = read_enable & ~test_mode;
-            macro_write = write_enable & ~test_mode;
+            macro_read = read_enable & ~test_mode_applied;
+            macro_write = write_enable & ~test_mode_applied;
             macro_read_address = read_address;
             macro_write_address = write_address;
             macro_write_data = write_data;

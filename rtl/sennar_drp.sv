@@ -53,8 +53,9 @@ module sennar_drp #(
     assign scan_out = 16'd0;
 
     // Register the BIST pins.
-    // scan_en and test_mode stay unregistered, because a scan flop on either would
-    // shift with the chains and open the gates or the macros during capture.
+    // scan_en stays unregistered, because a scan flop on it would shift with the chains and open the
+    // gates during capture. test_mode reaches the macros through the clock controller's register,
+    // which is kept out of the chains.
     logic mbist_mode_pin;
     logic mbist_start_pin;
 
@@ -79,6 +80,8 @@ module sennar_drp #(
     logic reset_tilebuf;
     logic reset_psum;
     logic reset_mbist;
+    logic reset_ports;
+    logic test_mode_applied;
 
     logic work;
     logic frontend_busy;
@@ -96,6 +99,7 @@ module sennar_drp #(
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
+        .test_mode         (test_mode),
         .mbist_mode        (mbist_mode_pin),
         .work              (work),
         .offset_write_valid(offset_write_valid),
@@ -121,6 +125,8 @@ module sennar_drp #(
         .reset_tilebuf     (reset_tilebuf),
         .reset_psum        (reset_psum),
         .reset_mbist       (reset_mbist),
+        .reset_ports       (reset_ports),
+        .test_mode_applied (test_mode_applied),
         .m_axi_aresetn     (m_axi_aresetn)
     );
 
@@ -176,7 +182,8 @@ module sennar_drp #(
     drp_frontend u_frontend (
         .clk                 (clk),
         .reset               (reset_frontend),
-        .test_mode           (test_mode),
+        .reset_ports         (reset_ports),
+        .test_mode_applied   (test_mode_applied),
         .rgn_data            (rgn_data),
         .rgn_valid           (rgn_valid),
         .rgn_last            (rgn_last),
@@ -248,7 +255,7 @@ module sennar_drp #(
         .clk                 (clk_coordgen),
         .reset               (reset_coordgen),
         .enabled             (enabled_coordgen),
-        .test_mode           (test_mode),
+        .test_mode_applied   (test_mode_applied),
         .region_valid        (region_valid),
         .region_ready        (region_ready),
         .region_desc         (region_desc),
@@ -388,6 +395,7 @@ module sennar_drp #(
     drp_fill u_fill (
         .clk             (clk_seqfill),
         .reset           (reset_seqfill),
+        .reset_ports     (reset_ports),
         .enabled         (enabled_seqfill),
         .tile_valid      (tile_valid),
         .tile_ready      (tile_ready),
@@ -442,30 +450,30 @@ module sennar_drp #(
     logic [11:0]      lane_tag;
 
     drp_tilebuf u_tilebuf (
-        .clk             (clk_tilebuf),
-        .reset           (reset_tilebuf),
-        .enabled         (enabled_tilebuf),
-        .test_mode       (test_mode),
-        .bank_enable     (bank_enable),
-        .bank_write      (bank_write),
-        .bank_address    (bank_address),
-        .bank_write_data (bank_write_data),
-        .issue_valid     (issue_valid),
-        .issue_tap_enable(issue_tap_enable),
-        .issue_tap_bank  (issue_tap_bank),
-        .issue_weight    (issue_weight),
-        .issue_tag       (issue_tag),
-        .bist_enable     (bist_enable),
-        .bist_write      (bist_write),
-        .bist_read       (bist_read),
-        .bist_address    (bist_address),
-        .bist_data       (bist_data),
-        .bist_error      (bank_bist_error),
-        .lane_valid      (lane_valid),
-        .lane_pixel      (lane_pixel),
-        .lane_weight     (lane_weight),
-        .lane_tag        (lane_tag),
-        .tilebuf_busy    (tilebuf_busy)
+        .clk              (clk_tilebuf),
+        .reset            (reset_tilebuf),
+        .enabled          (enabled_tilebuf),
+        .test_mode_applied(test_mode_applied),
+        .bank_enable      (bank_enable),
+        .bank_write       (bank_write),
+        .bank_address     (bank_address),
+        .bank_write_data  (bank_write_data),
+        .issue_valid      (issue_valid),
+        .issue_tap_enable (issue_tap_enable),
+        .issue_tap_bank   (issue_tap_bank),
+        .issue_weight     (issue_weight),
+        .issue_tag        (issue_tag),
+        .bist_enable      (bist_enable),
+        .bist_write       (bist_write),
+        .bist_read        (bist_read),
+        .bist_address     (bist_address),
+        .bist_data        (bist_data),
+        .bist_error       (bank_bist_error),
+        .lane_valid       (lane_valid),
+        .lane_pixel       (lane_pixel),
+        .lane_weight      (lane_weight),
+        .lane_tag         (lane_tag),
+        .tilebuf_busy     (tilebuf_busy)
     );
 
     // Channel lanes, lane k on byte k of every tap
@@ -492,29 +500,30 @@ module sennar_drp #(
     logic [11:0]      bin_tag;
 
     drp_psum u_psum (
-        .clk         (clk_psum),
-        .reset       (reset_psum),
-        .enabled     (enabled_psum),
-        .test_mode   (test_mode),
-        .lane_valid  (lane_valid),
-        .lane_tag    (lane_tag),
-        .lane_sum    (lane_sum),
-        .bist_enable (bist_enable),
-        .bist_write  (bist_write),
-        .bist_read   (bist_read),
-        .bist_address(bist_address),
-        .bist_data   (bist_data),
-        .bist_error  (psum_bist_error),
-        .bin_valid   (bin_valid),
-        .bin_sum     (bin_sum),
-        .bin_tag     (bin_tag),
-        .psum_busy   (psum_busy),
-        .lanes_busy  (lanes_busy)
+        .clk              (clk_psum),
+        .reset            (reset_psum),
+        .enabled          (enabled_psum),
+        .test_mode_applied(test_mode_applied),
+        .lane_valid       (lane_valid),
+        .lane_tag         (lane_tag),
+        .lane_sum         (lane_sum),
+        .bist_enable      (bist_enable),
+        .bist_write       (bist_write),
+        .bist_read        (bist_read),
+        .bist_address     (bist_address),
+        .bist_data        (bist_data),
+        .bist_error       (psum_bist_error),
+        .bin_valid        (bin_valid),
+        .bin_sum          (bin_sum),
+        .bin_tag          (bin_tag),
+        .psum_busy        (psum_busy),
+        .lanes_busy       (lanes_busy)
     );
 
     drp_packer u_packer (
         .clk              (clk_psum),
         .reset            (reset_psum),
+        .reset_ports      (reset_ports),
         .enabled          (enabled_psum),
         .bin_valid        (bin_valid),
         .bin_sum          (bin_sum),

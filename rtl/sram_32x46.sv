@@ -3,7 +3,7 @@
 module sram_32x46 (
     input  logic        clk,
     input  logic        reset,
-    input  logic        test_mode,
+    input  logic        test_mode_applied,
     input  logic        enable,
     input  logic        write,
     input  logic [4:0]  address,
@@ -30,12 +30,12 @@ module sram_32x46 (
     // Select the BIST port; test mode keeps the array idle
     always_comb begin
         if (bist_enable) begin
-            macro_enable = (bist_write | bist_read) & in_range & ~test_mode;
+            macro_enable = (bist_write | bist_read) & in_range & ~test_mode_applied;
             macro_write = bist_write;
             macro_address = bist_address[4:0];
             macro_write_data = {46{bist_data}};
         end else begin
-            macro_enable = enable & ~test_mode;
+            macro_enable = enable & ~test_mode_applied;
             macro_write = write;
             macro_address = address;
             macro_write_data = write_data;

@@ -302,6 +302,7 @@ proc source_port {net} {
 }
 
 set plain 0
+set kept 0
 set scan_flops 0
 set loose 0
 set gates 0
@@ -309,7 +310,17 @@ set loose_gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|ASYNC|DHL|DLL)} $master]} {
-    incr plain
+    set listed 0
+    foreach pattern $non_scan_registers {
+      if {[string match $pattern [$inst getName]]} {
+        set listed 1
+      }
+    }
+    if {$listed} {
+      incr kept
+    } else {
+      incr plain
+    }
   } elseif {[string match SDF* $master]} {
     incr scan_flops
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
@@ -323,6 +334,8 @@ foreach inst [$block getInsts] {
   }
 }
 check "every register a scan flop" [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan, $plain plain"
+check "each listed non-scan register found" [expr {$kept == [llength $non_scan_registers]}] \
+  "$kept of [llength $non_scan_registers]"
 check "every scan enable on scan_en" [expr {$loose == 0}] "$loose elsewhere"
 check "every clock gate test input on scan_en" [expr {$loose_gates == 0}] "$gates gates, $loose_gates elsewhere"
 

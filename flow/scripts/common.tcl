@@ -86,6 +86,16 @@ proc macro_insts {} {
   return $found
 }
 
+# Tell whether an instance is one of the registers kept out of scan
+proc non_scan_register {name} {
+  foreach pattern $::non_scan_registers {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Write a stage database
 proc save_stage {name} {
   set path $::flow_dir/$name.odb

@@ -16,9 +16,14 @@ if {$scan_enable eq "NULL"} {
 # stitch stage wires the chains, each scan input takes the flop's own QN, so that no scan input is left
 # floating and every one is a timed endpoint.
 set swapped 0
+set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> drive vt]} continue
+  if {[non_scan_register [$inst getName]]} {
+    lappend kept [$inst getName]
+    continue
+  }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     error "no SDFHx${drive}_ASAP7_75t_$vt for [$inst getName]"
@@ -45,6 +50,12 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "swapped $swapped flops for SDFH"
+
+# Check that each non-scan register was found, once
+if {[llength $kept] != [llength $non_scan_registers]} {
+  error "non-scan registers found: [llength $kept] ($kept), listed: [llength $non_scan_registers] ($non_scan_registers)"
+}
+puts "kept out of scan: $kept"
 
 # Join every clock gate's test input to scan_en
 # Synthesis ties the inferred gates' SE low, and shift needs every gated branch clocked.
@@ -82,7 +93,7 @@ foreach inst [$block getInsts] {
 set left 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|ASYNC|DHL|DLL)} $master]} {
+  if {[regexp {^(DFF|ASYNC|DHL|DLL)} $master] && ![non_scan_register [$inst getName]]} {
     puts "not a scan flop: [$inst getName] ($master)"
     incr left
   }
