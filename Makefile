@@ -141,12 +141,9 @@ final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 views: handoff
 
-# A metal-only build (ECO_BASE, below) makes final.odb from the base database instead.
-ifndef ECO_BASE
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_eco.odb FORCE
 	@$(STAGE) $@ $< $(COMMON) flow/scripts/final.tcl -- \
 		flow/run_tool.sh $(FLOW_DIR)/final.log $(OPENROAD) flow/scripts/final.tcl
-endif
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 	@$(STAGE) $@ $(FLOW_DIR)/final.def $(FLOW_DIR)/flow_vars.tcl flow/scripts/gds.py -- \
@@ -238,18 +235,10 @@ check-cells: place
 	DATABASE=$(FLOW_DIR)/5_place.odb $(OPENROAD) scripts/check_cells.tcl
 
 # Everything that CI runs
-# The function checks of 1.2 and of the 1.3 copy run one after the other beside the flow, which takes longer than
-# both, so CI uses no more threads than before.
+# The function checks run beside the flow, which takes longer.
 ci: model-check
-	$(MAKE) --no-print-directory -j 2 function-lane ci-flow
+	$(MAKE) --no-print-directory -j 2 function ci-flow
 	$(MAKE) --no-print-directory reset-x check-cells early
-
-.PHONY: function-lane
-function-lane:
-	@status=0; \
-	$(MAKE) --no-print-directory function || status=1; \
-	$(MAKE) --no-print-directory function-stat-clear || status=1; \
-	exit $$status
 
 # Whole flow to GDS and the hand-off views
 .PHONY: flow signoff scan-shift power-ratio own-checks reset-x-final check-final check-cells-final power-sources-check \
@@ -267,8 +256,6 @@ signoff: release-threads flow
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	hashes=$$(cd $(FLOW_DIR) && sha256sum final.def final.gds) || status=1; \
 	echo "$$hashes" | sed 's/^/release hash: /'; \
-	$(MAKE) --no-print-directory release-hash-check || status=1; \
-	$(MAKE) --no-print-directory stat-clear-signoff || status=1; \
 	exit $$status
 
 # Refuse a sign-off at another thread count than the release's
@@ -280,9 +267,7 @@ release-threads:
 own-checks: reset-x-final check-final check-cells-final power-sources-check scan-shift power-ratio clock-report \
 	instance-count spare-check
 
-# Folders of the project scripts
-# A metal-only build (ECO_BASE) has only its final database, so its earlier stages are those of its base.
-BASE_DIR = $(or $(ECO_BASE),$(FLOW_DIR))
+# Folder of the project scripts' reports
 REPORT_DIR ?= build
 
 # Clock tree insertion, skew and slew at each corner, each in a session of its own
@@ -305,8 +290,8 @@ port-paths: final $(VIEWS)/sennar_drp.spef
 
 # Instances of each stage by the step that added them
 instance-count: final
-	NETLIST=$(BASE_DIR)/1_synth.v \
-		DATABASES="$(BASE_DIR)/5_place.odb $(BASE_DIR)/6_cts.odb $(BASE_DIR)/7_route.odb $(BASE_DIR)/8_eco.odb $(FLOW_DIR)/final.odb" \
+	NETLIST=$(FLOW_DIR)/1_synth.v \
+		DATABASES="$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/final.odb" \
 		$(OPENROAD) scripts/count_instances.tcl
 
 # Spare groups of the final database: content, reach of the registers, share and regions
@@ -356,7 +341,7 @@ reset-x-final: final
 
 # Floorplan and scan targets, Vt mix and gated flops on the final database
 check-final: final
-	DATABASE=$(FLOW_DIR)/final.odb FLOORPLAN=$(BASE_DIR)/2_floorplan.odb CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(FLOW_DIR)/final.odb FLOORPLAN=$(FLOW_DIR)/2_floorplan.odb CHAINS=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 check-cells-final: final
 	DATABASE=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_cells.tcl
@@ -364,181 +349,3 @@ check-cells-final: final
 # The committed bump sources must be the ones that the floorplan gives
 power-sources-check: ir
 	diff $(FLOW_DIR)/power_sources.toml signoff/power_sources.toml
-
-# Release 1.3: the status-clear packet as a metal-only change
-# The 1.2 design stays as committed, so that make rebuilds its database exactly. The change's patches are applied
-# to a copy of the sources in build/stat_clear/src, the copy is synthesized for the new netlist, and the change
-# is made in the metal of the 1.2 database.
-STAT_CLEAR = eco/stat_clear
-STAT_CLEAR_BUILD = build/stat_clear
-STAT_CLEAR_SRC = $(STAT_CLEAR_BUILD)/src
-STAT_CLEAR_FLOW = $(STAT_CLEAR_BUILD)/flow
-STAT_CLEAR_CONFIG = signoff/sennar_drp_stat_clear.toml
-STAT_CLEAR_PATCHES = $(sort $(wildcard $(STAT_CLEAR)/*.patch))
-STAT_CLEAR_SOURCES = design.json $(sort $(shell find rtl tb model models tests/cases -type f \
-	! -path '*/__pycache__/*' ! -name '*.pyc'))
-
-# Sub-makes of the change's synthesis and of its build on the 1.2 database in FLOW_DIR
-# The synthesis gets its folders from the environment, because ORFS writes every command-line variable into
-# flow_vars.tcl.
-STAT_CLEAR_SYNTH_MAKE = env FLOW_DIR=$(STAT_CLEAR_FLOW) DESIGN_JSON=$(STAT_CLEAR)/design.json \
-	$(MAKE) --no-print-directory
-STAT_CLEAR_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(STAT_CLEAR_FLOW) DESIGN_JSON=$(STAT_CLEAR)/design.json \
-	ECO_BASE=$(FLOW_DIR) PATCH_LIST=$(STAT_CLEAR)/patch_list.tsv SIGNOFF_OUT=build/signoff/stat_clear \
-	REPORT_DIR=$(STAT_CLEAR_BUILD)
-
-.PHONY: stat-clear-src stat-clear-synth stat-clear-synth-diff stat-clear-final stat-clear-handoff \
-	stat-clear-checks stat-clear-signoff function-stat-clear release-hash-check do-stat-clear-src stat-clear-cone \
-	stat-clear-refusals stat-clear-paths stat-clear-views stat-clear-gds-diff stat-clear-picture
-
-# Patched copy of the sources
-# The copy is redone when the content or the names of the sources or patches change, never by file dates.
-stat-clear-src: $(STAT_CLEAR_BUILD)/src.sha256
-
-$(STAT_CLEAR_BUILD)/src.sha256: $(STAT_CLEAR_PATCHES) FORCE
-	@mkdir -p $(STAT_CLEAR_BUILD)
-	@STAGE_SETTINGS="$(STAT_CLEAR_SOURCES) $(STAT_CLEAR_PATCHES)" $(STAGE) $@ $(STAT_CLEAR_SOURCES) \
-		$(STAT_CLEAR_PATCHES) -- $(MAKE) --no-print-directory do-stat-clear-src
-
-do-stat-clear-src:
-	rm -rf $(STAT_CLEAR_SRC)
-	mkdir -p $(STAT_CLEAR_SRC)
-	cp --parents $(STAT_CLEAR_SOURCES) $(STAT_CLEAR_SRC)
-	@for patch in $(STAT_CLEAR_PATCHES); do \
-		echo "stat_clear: applying $$patch"; \
-		patch -p1 --batch --forward --no-backup-if-mismatch -d $(STAT_CLEAR_SRC) < $$patch || exit 1; \
-	done
-	@echo "stat_clear: regenerating the cases"
-	cd $(STAT_CLEAR_SRC) && rm -rf tests/cases && $(PYTHON) model/gen_cases.py --out tests/cases
-	cd $(STAT_CLEAR_SRC) && $(PYTHON) model/test_drp_model.py
-	cd $(STAT_CLEAR_SRC) && find . -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum \
-		> $(CURDIR)/$(STAT_CLEAR_BUILD)/src.sha256
-
-# Synthesis of the patched RTL
-stat-clear-synth: stat-clear-src
-	@$(STAT_CLEAR_SYNTH_MAKE) synth
-
-# Logic that the change alters in the netlist, against the 1.2 synthesis
-# ABC maps the whole netlist anew, so the script compares the logic between registers on random values. The
-# clear needs about twelve bits of state and input at once, so it takes some 100,000 vectors to show.
-CELL_FUNCTIONS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*
-stat-clear-synth-diff: stat-clear-synth
-	@$(PYTHON) scripts/synth_diff.py $(FLOW_DIR)/1_synth.v $(STAT_CLEAR_FLOW)/1_synth.v --unit u_frontend \
-		--vectors 262144 --liberty "$(CELL_FUNCTIONS)" > $(STAT_CLEAR_BUILD)/synth_diff.txt; \
-		status=$$?; cat $(STAT_CLEAR_BUILD)/synth_diff.txt; exit $$status
-
-# Metal-only change, stream and hand-off views of the 1.3 database
-stat-clear-final: stat-clear-synth
-	@$(STAT_CLEAR_MAKE) final gds
-
-stat-clear-handoff: stat-clear-final
-	@$(STAT_CLEAR_MAKE) handoff
-
-# Project scripts on the 1.3 database
-# The committed bump sources belong to the 1.2 floorplan, which the change leaves alone, so power-sources-check
-# is not repeated.
-STAT_CLEAR_CHECKS = reset-x-final check-final check-cells-final scan-shift power-ratio clock-report instance-count \
-	spare-check
-stat-clear-checks: stat-clear-final
-	@$(STAT_CLEAR_MAKE) -k $(STAT_CLEAR_CHECKS)
-
-# Sign-off of the 1.3 database
-# Every step runs even when one before it fails, so that one run lists every miss.
-stat-clear-signoff: release-threads
-	@status=0; \
-	$(MAKE) --no-print-directory stat-clear-handoff || status=1; \
-	$(MAKE) --no-print-directory stat-clear-synth-diff || status=1; \
-	$(MAKE) --no-print-directory stat-clear-cone || status=1; \
-	$(MAKE) --no-print-directory stat-clear-refusals || status=1; \
-	signoff run $(STAT_CLEAR_CONFIG) --out build/signoff/stat_clear -j $(SIGNOFF_THREADS) || status=1; \
-	$(STAT_CLEAR_MAKE) worst-paths || status=1; \
-	$(STAT_CLEAR_MAKE) -k $(STAT_CLEAR_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory stat-clear-paths || status=1; \
-	$(MAKE) --no-print-directory stat-clear-views || status=1; \
-	$(MAKE) --no-print-directory stat-clear-gds-diff || status=1; \
-	hashes=$$(cd $(STAT_CLEAR_FLOW) && sha256sum final.def final.gds) || status=1; \
-	echo "$$hashes" | sed 's/^/release 1.3 hash: /'; \
-	exit $$status
-
-# Next-state cones, proved with ABC
-# The front end's registers of the two syntheses, of which only stat_error may differ, and the patched 1.2
-# netlist's stat_error against the changed synthesis.
-# Every flavour's cells and the macros are read, because the cones hold all three flavours and end at macros.
-STAT_CLEAR_REGISTER = u_frontend.stat_error$$_SDFF_PP0_
-CONE_LIBERTY = "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*" \
-	"$(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib"
-stat-clear-cone: stat-clear-synth
-	$(PYTHON) scripts/eco_cone.py --liberty $(CONE_LIBERTY) --before $(FLOW_DIR)/1_synth.v \
-		--after $(STAT_CLEAR_FLOW)/1_synth.v --registers 'u_frontend.*' --expect-changed '$(STAT_CLEAR_REGISTER)'
-	$(PYTHON) scripts/eco_cone.py --liberty $(CONE_LIBERTY) --before $(FLOW_DIR)/final.v \
-		--patch $(STAT_CLEAR)/patch_list.tsv --after $(STAT_CLEAR_FLOW)/1_synth.v --registers '$(STAT_CLEAR_REGISTER)' \
-		--expect-changed
-
-# Bad patch lists, each refused by the metal-only stage
-stat-clear-refusals:
-	scripts/metal_eco_refusals.sh $(FLOW_DIR) tests/cases/metal_eco
-
-# Paths through the patch's spares at SS and FF, each corner in a session of its own
-stat-clear-paths:
-	@mkdir -p $(STAT_CLEAR_BUILD)/paths
-	@status=0; for corner in slow fast; do \
-		FLOW_DIR=$(STAT_CLEAR_FLOW) DATABASE=$(STAT_CLEAR_FLOW)/final.odb SPEF=$(STAT_CLEAR_FLOW)/final.spef \
-			CORNER=$$corner PATCH_LIST=$(STAT_CLEAR)/patch_list.tsv \
-			$(OPENROAD) scripts/eco_paths.tcl > $(STAT_CLEAR_BUILD)/paths/$$corner.log 2>&1 || status=1; \
-		grep -E "^(eco_paths|spare|Error)" $(STAT_CLEAR_BUILD)/paths/$$corner.log; \
-	done; exit $$status
-
-# Hand-off views of 1.3: the abstract must be that of 1.2, and the models must hold against flat timing
-stat-clear-views:
-	@status=0; \
-	cmp $(FLOW_DIR)/handoff/sennar_drp.lef $(STAT_CLEAR_FLOW)/handoff/sennar_drp.lef && \
-		echo "stat_clear: the 1.3 abstract equals the 1.2 one" || status=1; \
-	$(STAT_CLEAR_MAKE) handoff-compare || status=1; \
-	exit $$status
-
-# Layers whose shapes differ between the 1.2 and 1.3 streams, which are the masks of the change
-stat-clear-gds-diff:
-	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PYTHON) scripts/gds_layer_diff.py $(FLOW_DIR)/final.gds \
-		$(STAT_CLEAR_FLOW)/final.gds > $(STAT_CLEAR_BUILD)/gds_diff.txt; \
-		status=$$?; cat $(STAT_CLEAR_BUILD)/gds_diff.txt; exit $$status
-
-# Picture of the change's wires beside the front end, from the two streams
-STAT_CLEAR_WINDOW = 18,14,42,36
-stat-clear-picture:
-	klayout -zz -r scripts/patch_image.py -rd before=$(FLOW_DIR)/final.gds -rd after=$(STAT_CLEAR_FLOW)/final.gds \
-		-rd window=$(STAT_CLEAR_WINDOW) -rd image=$(STAT_CLEAR_BUILD)/patch.png
-
-# Function checks of the patched copy
-function-stat-clear: stat-clear-src
-	signoff run $(STAT_CLEAR_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_stat_clear \
-		-j $(SIGNOFF_THREADS)
-
-# Hashes of the 1.2 database against the release notes
-release-hash-check:
-	$(PYTHON) scripts/check_release_hash.py --release 1.2 --notes doc/release.rst \
-		$(BASE_DIR)/final.def $(BASE_DIR)/final.gds
-
-# Metal-only build on a base database
-# With ECO_BASE set, final.odb comes from the base's final.odb, the patch list and the change's netlist, which
-# stat-clear-synth makes beforehand. The base folder has no rule here, and every stage from synthesis to the
-# timing ECO refuses to run, so that nothing can rebuild or touch a stage of either database.
-ifdef ECO_BASE
-ifeq ($(abspath $(ECO_BASE)),$(abspath $(FLOW_DIR)))
-$(error ECO_BASE must be another folder than FLOW_DIR)
-endif
-PATCH_LIST ?= $(STAT_CLEAR)/patch_list.tsv
-export PATCH_LIST
-ECO_SCRIPTS = flow/metal_eco.sh $(sort $(wildcard flow/scripts/metal_eco*))
-
-$(FLOW_DIR)/final.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.txt $(PATCH_LIST) $(ECO_SCRIPTS) FORCE
-	@for file in $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/flow_vars.tcl; do \
-		test -f $$file || { echo "$$file is missing: synthesize the change first"; exit 1; }; \
-	done
-	@$(STAGE) $@ $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.txt $(PATCH_LIST) $(FLOW_DIR)/1_synth.v \
-		$(ECO_SCRIPTS) $(COMMON) -- \
-		flow/run_tool.sh $(FLOW_DIR)/metal_eco.log flow/metal_eco.sh $(ECO_BASE) $(PATCH_LIST) $(FLOW_DIR)
-
-BASE_STAGES = 1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb power_sources.toml 5_place.odb 5_stitch.odb 6_cts.odb \
-	7_route.odb 8_eco_pre.odb 8_eco.odb
-$(BASE_STAGES:%=$(FLOW_DIR)/%): STAGE = echo "$@: a stage that a metal-only build never runs" >&2; false
-endif

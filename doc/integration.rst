@@ -143,7 +143,8 @@ register, a root register and one reset register in each unit.
      - Drive `rst_n` low with `clk` running.
    * - 2
      - Set `test_mode` and `mbist_mode` for the mode that follows. They may change only while
-       `rst_n` is low.
+       `rst_n` is low, and they act on the SRAMs only once the units are in reset, so offset
+       writes still under way are not lost.
    * - 3
      - Hold `rst_n` low for at least 5 cycles. This covers the three register stages, the enable
        register of each clock gate and one gated edge.
@@ -154,7 +155,9 @@ register, a root register and one reset register in each unit.
 
 A reset clears every queue, slot, credit, count and `stat_error`, and returns both configuration
 sets to zero, so send the configuration packets again after a reset. Offsets and tile data are
-not cleared.
+not cleared. The ports go on taking transfers for the first three cycles of `rst_n` low, and from
+the fourth, the first cycle of the units' reset, `rgn_ready`, `pool_valid`, `m_axi_arvalid` and
+`m_axi_rready` are low until the units leave reset.
 
 The block drives `m_axi_aresetn` from the fill engine's reset register. It falls on the fourth
 clock edge that samples `rst_n` low and rises on the fourth that samples it high, so it is low for
@@ -167,9 +170,10 @@ Fabric port
 -----------
 
 The block is an AXI4 read manager with one ID and no write channels. Every burst is INCR, 8 beats
-of 16 bytes, 128-byte aligned, and at most 64 are outstanding. Full throughput needs a latency of
-at most 600 cycles from AR accepted to the first R beat and a sustained 0.65 beats a cycle. A
-SLVERR or DECERR response reads as zero and sets `stat_error`.
+of 16 bytes, 128-byte aligned, and at most 64 are outstanding. The latency is that of a burst
+alone on the fabric. Full throughput holds up to 600 cycles when the fabric then returns a beat
+every cycle. It needs at least 128 beats in every 196 cycles on average, and at 0.70 beats a cycle
+it holds up to 550 cycles. A SLVERR or DECERR response reads as zero and sets `stat_error`.
 
 Feature map layout
 ------------------
@@ -260,7 +264,8 @@ gates, and its hold is repaired and signed off in the shift mode like any other.
      - action
    * - 1
      - With `rst_n` low, set `test_mode` = 1 and `mbist_mode` = 0, then release `rst_n`.
-       `test_mode` = 1 holds every SRAM disabled, so capture neither writes an SRAM nor reads one.
+       From this reset on, `test_mode` = 1 holds every SRAM disabled, so capture neither writes an
+       SRAM nor reads one.
    * - 2
      - Set `scan_en` = 1 and shift for as many cycles as the longest chain has flops. `scan_in`
        must be stable and `scan_out` is valid within the shift budget of the port table.
@@ -269,7 +274,9 @@ gates, and its hold is repaired and signed off in the shift mode like any other.
    * - 4
      - Set `scan_en` = 1 and shift the result out while the next pattern goes in.
    * - 5
-     - To leave scan test, drive `rst_n` low, set `test_mode` = 0 and reset the block.
+     - To leave scan test, drive `rst_n` low, set `test_mode` = 0 and reset the block. The SRAMs
+       stay disabled until the reset has cleared the scan data in the units, so the offsets
+       written before the scan test are kept.
 
 Change `scan_en` at least one shift period before the next rising edge of `clk`. Every sign-off
 mode holds `scan_en` constant, and only the flow's repair constraints time its paths, at ten core
@@ -301,10 +308,12 @@ results, so the ports show that some SRAM failed but not which.
      - Wait for `mbist_done`. It rises 2,565 cycles (2.41 us) after the first edge that samples
        `mbist_start` high.
    * - 4
-     - Read `mbist_fail`, 0 for a pass and 1 for a mismatch in some SRAM. Both outputs hold until
-       the next reset, and a second run needs a reset.
+     - Read `mbist_fail`, 0 for a pass and 1 for a mismatch in some SRAM. Both outputs are 0
+       from reset until a BIST ends, hold until the next reset, and a second run needs a reset.
    * - 5
-     - To leave the BIST, drive `rst_n` low, set `mbist_mode` = 0 and reset the block.
+     - To leave the BIST, drive `rst_n` low, set `mbist_mode` = 0 and reset the block. A BIST
+       writes every SRAM word, and a full run leaves each one 0, so send the offsets again after a
+       BIST.
 
 The testbench runs the BIST on good SRAMs (`mbist_fail` = 0) and with bit 5 of word 3 of the
 offset store forced to 1 (`mbist_fail` = 1), each finishing after the same number of cycles. It
@@ -656,11 +665,14 @@ layers (wells, diffusion, gates and the cells' own layers) stay, and so do M8, V
 the power grid. A change routed below M7 also keeps M7 and V7, which carry grid straps too. The
 change then needs new masks for M1 to M6 and V1 to V5 alone.
 
-Release 1.3 is such a change: the status-clear packet (:doc:`interface`) in 10 spare cells of the
-groups 07 and 00 beside the front end. The release's RTL, bench, model, cases, constraints and flow
-stages stay as they are, so `make` keeps rebuilding the 1.2 database bit for bit, and
-`make release-hash-check` compares its `final.def` and `final.gds` with the hashes in
-doc/release.rst. The change is carried in `eco/stat_clear/`:
+Release 1.3 was such a change on the release 1.2 database: a status-clear packet (type 4, which
+clears `stat_error`) in 10 spare cells of the groups 07 and 00 beside the front end. It was built
+and checked but not signed off (doc/release.rst), and the present design does not contain it. Its
+patches, the metal-only stage (`flow/metal_eco.sh`, `flow/scripts/metal_eco*`), its scripts and
+`signoff/sennar_drp_stat_clear.toml` stay in the repository outside the build and CI. They run at
+commit d791698, whose Makefile holds the `stat-clear-*` targets named below and rebuilds the 1.2
+database bit for bit. On another base database the patch list must be derived again from that
+database's netlist. The change is carried in `eco/stat_clear/`:
 
 .. list-table::
    :header-rows: 1
@@ -675,8 +687,8 @@ doc/release.rst. The change is carried in `eco/stat_clear/`:
      - each spare used, its cell, its connections, what it computes and the RTL signal of its
        output
 
-The procedure below is the one that `make signoff` carries out after the 1.2 sign-off, and you can
-run each step on its own. Run them at the release thread count (`THREADS=8`).
+At commit d791698, `make signoff` carries out the procedure below after the 1.2 sign-off, and you
+can run each step on its own. Run them at the release thread count (`THREADS=8`).
 
 1. Make the patched copy. `make stat-clear-src` copies `rtl/`, `tb/`, `model/`, `models/`,
    `tests/cases/` and `design.json` to `build/stat_clear/src`, applies every patch of

@@ -7,8 +7,11 @@ the block from them. The arithmetic of a pooled byte is in :doc:`specification`.
 Ports
 -----
 
-All ports are synchronous to the rising edge of `clk`. Every input is registered at its pin and
-every output comes straight from a register.
+All ports are synchronous to the rising edge of `clk`. Every input but `scan_en` and `test_mode`
+is registered at its pin, and every output comes straight from a register. `scan_en` acts at once
+on the test input of every clock gate and the scan enable of every flop. `test_mode` is taken into
+a register outside the scan chains only while the units are in reset, so it acts on the macros
+from the reset in which it changes.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ every output comes straight from a register.
      - in
      - 1
      - west
-     - beat valid
+     - beat valid. `rgn_valid` may fall before its beat is taken. Only taken beats count.
    * - `rgn_last`
      - in
      - 1
@@ -148,7 +151,7 @@ every output comes straight from a register.
      - in
      - 1
      - west
-     - scan test, holds every macro disabled
+     - scan test, holds every macro disabled from the reset in which it is set
    * - `scan_in`
      - in
      - 16
@@ -173,12 +176,12 @@ every output comes straight from a register.
      - out
      - 1
      - west
-     - BIST finished
+     - BIST finished, 0 from reset until a BIST ends
    * - `mbist_fail`
      - out
      - 1
      - west
-     - BIST found a mismatch
+     - BIST found a mismatch, 0 from reset until a BIST ends
 
 The AXI port has no write channels and uses one ID, so it has no ID signals. Bursts are in order.
 
@@ -204,9 +207,6 @@ give its type. Reserved bits are ignored.
    * - 3
      - 3
      - configuration: set in bit 0 of the first beat, then two data beats
-   * - 4
-     - 1
-     - status clear (release 1.3): clears `stat_error`, bits 59:0 reserved
 
 Region descriptor
 ~~~~~~~~~~~~~~~~~
@@ -292,36 +292,6 @@ Configuration
 A set takes all its fields when the packet's third beat is accepted. After reset both sets are
 zero.
 
-Status clear
-~~~~~~~~~~~~
-
-Release 1.3 adds the status clear, so that you can clear `stat_error` without a reset and keep
-the regions that are queued. The packet is one beat with `rgn_last` = 1. `rgn_ready` behaves for
-it as for the first beat of an unknown type, and no queue, set, slot or region is changed by it.
-
-A clear taken at the pins in cycle u acts when the front end's decoder takes it. If no earlier
-beat is still in the front end, `stat_error` reads 0 from cycle u + 2. Behind earlier beats the
-clear acts later:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - clear taken in cycle u
-     - `stat_error` is 0 from cycle
-   * - no earlier beat in the front end (for example after `stat_idle` has read 1, with
-       nothing sent since)
-     - u + 2
-   * - right behind the last beat of a configuration packet
-     - u + 4
-   * - behind a beat that waits with `rgn_ready` low (queue full, set or slot in use)
-     - two cycles after the decoder takes the waiting beat, and at the latest in the cycle in
-       which the second beat after the clear is taken at the pins
-
-An error found in the cycle in which the clear acts leaves the flag set, and so does every error
-found later. A type 4 packet whose first beat has `rgn_last` = 0 has the wrong length and clears
-nothing.
-
 Pooled stream
 -------------
 
@@ -368,71 +338,61 @@ Where requests meet
    * - offset packet for a slot in use
      - The packet waits with `rgn_ready` low until no queued or running region names the slot.
    * - region descriptor with the queue full (32 entries)
-     - The descriptor waits with `rgn_ready` low.
+     - The descriptor waits with `rgn_ready` low. Regions that the engine has already taken from
+       the queue, and beats in the pin slice, do not count, so more than 32 descriptors can be
+       taken before `rgn_ready` falls.
    * - descriptor naming slot 10 to 15
      - The descriptor is discarded and `stat_error` is set.
    * - offset packet naming slot 10 to 15
      - The packet is discarded up to its `rgn_last` beat and `stat_error` is set.
    * - unknown packet type
      - The packet is discarded up to its `rgn_last` beat and `stat_error` is set.
-   * - status clear whose first beat has `rgn_last` = 0
-     - The packet is discarded up to its `rgn_last` beat and `stat_error` is set. Nothing is
-       cleared.
-   * - packet or AXI error in the cycle in which a clear acts
-     - The error wins and `stat_error` stays 1.
    * - packet of the wrong length
      - A packet whose `rgn_last` comes early ends there. A packet whose expected last beat has
        `rgn_last` = 0 is discarded up to the next `rgn_last`. Both set `stat_error`. Offset beats
-       already accepted stay written, including the beat that carries the early `rgn_last`. A configuration set is written only by a whole packet.
+       already accepted stay written, including the beat that carries the early `rgn_last`. A
+       descriptor or configuration whose expected last beat has `rgn_last` = 0 is discarded whole:
+       no region is queued and no set is written.
    * - configuration with `row_stride` < ceil(W / 16) or `slice_stride` < H x `row_stride`
      - The set is not written and `stat_error` is set.
    * - AXI response SLVERR or DECERR
      - The beat's 16 bytes are taken as zero, the burst goes on, and `stat_error` is set.
+   * - `rst_n` falls in cycle R
+     - The ports take transfers as usual up to cycle R + 2. From R + 3, the first cycle of the
+       units' reset, `rgn_ready`, `pool_valid`, `m_axi_arvalid` and `m_axi_rready` are low until
+       the units leave reset. An offset beat taken up to cycle R is written unless its packet was
+       waiting for its slot, in whichever cycle of the reset `test_mode` or `mbist_mode` changes.
    * - reset with bursts outstanding
-     - `m_axi_arvalid` falls with the reset tree, `m_axi_aresetn` is low as long as the fill
-       engine is in reset, and the fabric port drops the responses of earlier bursts. The first
-       region after reset sees only its own beats.
+     - `m_axi_aresetn` is low from R + 4 for as many cycles as `rst_n` was low, and the fabric
+       port drops the responses of earlier bursts. The first region after reset sees only
+       its own beats.
    * - `rgn_valid` in the first cycle after `rst_n` rises
      - The beat is held by the source, because `rgn_ready` is low until the front end leaves
        reset three cycles later. It is then accepted as usual.
    * - `pool_ready` low across the end of a region
      - `pool_valid` and the beat hold, and the packer's clock stays on until the beat is taken.
 
+In the three cases that wait (a set in use, a slot in use, a full queue), the waiting beat stays in
+the pin slice, which takes one more beat before `rgn_ready` falls.
+
 Status
 ------
 
 `stat_idle` is 1 when no region is queued or in flight, no burst is outstanding and no packet is
-partly received, one cycle after that holds. `stat_error` is set by any error above. It is
-cleared by reset and, from release 1.3, by a status clear.
+partly received. A burst counts as outstanding from the cycle in which it is requested on
+`m_axi_arvalid` until its last R beat is taken. After any beat taken in cycle u, `stat_idle` reads
+0 from u + 2, and a one-beat packet that queues no region keeps it 0 for two cycles (u + 2 and
+u + 3). It reads 1 again from p + 3 after the last pooled beat is taken in cycle p, and from r + 7
+after the last R beat is taken in cycle r, whichever is later.
 
-AXI errors around a clear
-~~~~~~~~~~~~~~~~~~~~~~~~~
+`stat_error` is set by any error above and cleared only by reset. After the beat that shows a
+packet error is taken in cycle u, with no earlier beat in the front end, `stat_error` reads 1 from
+u + 2. This holds for an unknown type, a descriptor or offset packet naming slot 10 to 15, an
+early or missing `rgn_last` and a short configuration. A refused configuration sets it from u + 4
+after its last beat is taken in cycle u.
 
-An R beat with SLVERR or DECERR that is taken at the pins in cycle t sets `stat_error` from
-cycle t + 3 + W. W is the number of cycles that the beat waits in the R pin slice while the beats
-ahead of it are held by the bank arbiter. Every beat of the first burst after idle or reset has
-W = 0. In other traffic W depends on the samples that the engine issues. It cannot be seen at
-the ports and can reach a few hundred cycles (275 in the runs of the release 1.3 testbench).
-
-For a clear taken in cycle u with no earlier beat in the front end, the outcome is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - error beat taken in cycle t
-     - `stat_error`
-   * - t <= u - 2 - W
-     - cleared, 0 from u + 2
-   * - t = u - 1 - W
-     - stays 1, because the error and the clear meet in cycle u + 1
-   * - t >= u - W
-     - 0 from u + 2, and 1 again from t + 3 + W
-
-For the first burst after idle this is exact: a beat taken up to u - 2 is cleared, one taken in
-u - 1 keeps the flag set, and one taken from u on sets it again at t + 3. In other traffic two
-bounds hold at the ports. An error beat taken from cycle u - 1 on always leaves the flag set. An
-error beat taken before a cycle in which `stat_idle` reads 1 has already set the flag by that
-cycle, so a clear taken while `stat_idle` is 1 clears it. Between these bounds the order is not
-defined, and a driver that must know whether its clear removed an error should send the clear
-while `stat_idle` is 1.
+An R beat with SLVERR or DECERR that is taken in cycle t sets `stat_error` from t + 3 + W. W is
+the number of cycles that the beat waits in the R pin slice while the beats ahead of it are held
+by the bank arbiter. Every beat of the first burst after idle or reset has W = 0. In other traffic
+W depends on the samples that the engine issues. It cannot be seen at the ports and can last
+several passes of 196 cycles.

@@ -90,9 +90,11 @@ Throughput
 
 The engine handles one sample across all eight lanes per cycle. A slice of a region costs 49 x 4
 = 196 cycles. A 256-channel region whose footprint is one tile therefore costs 6,272 cycles, and
-this rate holds back to back in the sustained workload with clock gating on, for a fabric latency
-(AR accepted to first R beat) of up to 600 cycles. One slice needs 128 beats in 196 cycles, or
-0.65 beats a cycle. The derivation of the latency bound is under `Tile slots and fill`_.
+this rate holds back to back in the sustained workload with clock gating on. The fabric latency
+is that of a burst alone on the fabric. Full throughput holds up to 600 cycles when the fabric then
+returns a beat every cycle. It needs at least 128 beats in every 196 cycles on average, and at 0.70
+beats a cycle it holds up to 550 cycles. The derivation of the latency bound is under `Tile slots
+and fill`_.
 
 The lane count is the top-level parameter `LANES`. The trial synthesis set it to 8 (runs/ has the
 count). The 4-lane variant with 256x32 banks would need the fill mapping derived again, so the
@@ -327,16 +329,14 @@ therefore never changes a region that is already queued.
 Status flag
 -----------
 
-`stat_error` is one register in the front end. Each cycle it keeps its value unless the decoder
-takes a status clear (type 4, release 1.3), and it is set by the decoder's packet error and by
-the fill engine's error pulse. An error in the cycle of a clear therefore wins.
+`stat_error` is one register in the front end. It is set by the decoder's packet error and by the
+fill engine's error pulse, and cleared only by reset.
 
 A beat taken at the pins in cycle u is in the output register of the pin slice in cycle u + 1. If
 the slice held no earlier beat and the decoder waits for a header, the decoder takes it in that
-cycle, which is also the cycle in which the error of an unknown type is raised, so a clear gives
-`stat_error` = 0 from u + 2. A beat that waits in the slice delays the clear by as long as it
-waits. The last beat of a configuration packet stays in the slice for two more cycles while the
-strides are checked and the set is written, which puts a clear right behind it at u + 4.
+cycle and raises the error of an unknown type, so `stat_error` reads 1 from u + 2. The last beat
+of a configuration packet stays in the slice for two more cycles while the strides are checked
+and the set is written, so a refused configuration sets the flag from u + 4.
 
 The error of an R beat passes three registers: the R pin slice, the error pulse register, which
 is set in the cycle in which the beat enters the fill engine's beat register, and `stat_error`.
@@ -356,21 +356,23 @@ asynchronous.
 
 `rst_n` is synchronous and active low. It is registered at the pin, passes a root register, and
 reaches one reset register in each unit, so a unit sees reset three cycles after the pin.
-`m_axi_aresetn` is driven by a register that follows the fill engine's reset register one cycle
-later. The fill engine clears its AR register slice in the first cycle of its reset, so
-`m_axi_arvalid` is already low when `m_axi_aresetn` falls, and the engine cannot request a burst
+The four pin slices (`rgn_`, AR, R and `pool_`) are also cleared from the root register, one edge
+earlier than the units, so `rgn_ready`, `pool_valid`, `m_axi_arvalid` and `m_axi_rready` are low
+from the first cycle of the units' reset. `m_axi_aresetn` is driven by a register that follows the
+fill engine's reset register one cycle later. `m_axi_arvalid` is therefore low from the first cycle
+of the fill engine's reset, before `m_axi_aresetn` falls, and the engine cannot request a burst
 in the one cycle after its own reset ends, while `m_axi_aresetn` is still low. Every coarse clock
-gate is forced open from the cycle in which its unit's reset register is asserted, so a gated
-unit sees at least one clock edge in reset.
+gate is forced open from the pin register, one cycle before the unit reset registers are asserted,
+so the pin slices behind the gates get the edge that clears them, and a gated unit sees at least
+one clock edge in reset.
 
 The minimum reset length is 5 cycles of `clk` with `rst_n` low. It covers the three register
 stages of the tree, the enable register of the gate, and one gated edge. During reset and until
 the unit behind a port is out of reset, `rgn_ready`, `pool_valid`, `m_axi_arvalid` and
 `m_axi_rready` are low. A reset clears every queue, slot, credit, count and the error flag, and
-the configuration sets return to zero. From release 1.3 the error flag can also be cleared by a
-status clear without a reset (`Status flag`_). Offsets and tile data are not cleared. The fabric
-port that serves the engine resets with `m_axi_aresetn` and drops the responses of bursts issued
-before it (:doc:`integration`).
+the configuration sets return to zero. Offsets and tile data are not cleared. The fabric port that
+serves the engine resets with `m_axi_aresetn` and drops the responses of bursts issued before it
+(:doc:`integration`).
 
 The modes are:
 
@@ -398,8 +400,15 @@ The modes are:
      - 1
      - 938 ps
 
-`test_mode` and `mbist_mode` change only during reset. `test_mode` = 1 holds every macro's
-enables low, so scan capture neither writes a macro nor reads unknown data from one.
+`test_mode` and `mbist_mode` change only during reset, and both act on the macros only from the
+cycle after the units' reset registers are asserted. Up to then, offset writes of beats taken
+before the reset still reach the offset store. `test_mode` reaches the macros through one register
+in the clock controller that takes the pin only while the units are in reset. It is kept out of
+the scan chains, so it holds through shift and capture, and after scan test it keeps the macros
+disabled until the reset has cleared the scan data in the units. While it is 1, every macro's
+enables are low, so scan capture neither writes a macro nor reads unknown data from one.
+`mbist_mode` reaches the wrappers' port select (`bist_enable`) through a register of the BIST
+controller that also takes it only in reset.
 
 Clock gating
 ------------
@@ -419,7 +428,7 @@ cycle ahead from queue occupancy and the unit's own pending work:
    en_tilebuf  = work | seqfill_busy | tilebuf_busy
    en_lanes    = work | lanes_busy
    en_psum     = work | psum_busy                 (any stage, bin FIFO, pool_valid)
-   enable      = registered(en_unit | unit reset | mbist_mode)
+   enable      = registered(en_unit | reset pin or root register | mbist_mode)
 
 `busy` is the OR of the unit's valid, state and count registers. A unit's valid output to another
 domain, and every ready it drives, is qualified by its own enable register, so no transfer is made
@@ -443,8 +452,10 @@ parallel at 938 ps:
 One address counter runs over 0 to 255, and a macro of depth D takes part at addresses below D. A
 zero word is all bits 0 and a one word is all bits 1. Read data is compared in the cycle after the
 read. `mbist_done` rises when the last element ends, and `mbist_fail` is set by any mismatch.
-Both hold until reset. The test takes about 2,600 cycles. The wrappers select the BIST port
-while `mbist_mode` is 1.
+Both are 0 from reset until a BIST ends and then hold until reset. The test takes about 2,600
+cycles. The wrappers select the BIST port after the reset in which `mbist_mode` was set to 1,
+until the next reset. A BIST writes every SRAM word, and a full run leaves each one 0, so send
+the offsets again after a BIST.
 
 Floorplan and clocking
 ----------------------

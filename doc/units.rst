@@ -240,8 +240,8 @@ the fill engine. An 8-entry tile queue keeps each tile's slot and last row, and 
 Tile buffer (`drp_tilebuf`)
 ---------------------------
 
-Inputs the bank controls from the arbiter, the `issue_*` registers (stage G), `test_mode` and the
-BIST port. It holds 8 `sram_256x64` banks (`g_bank[b].u_bank`), the bank output registers (stage
+Inputs the bank controls from the arbiter, the `issue_*` registers (stage G), `test_mode_applied`
+and the BIST port. It holds 8 `sram_256x64` banks (`g_bank[b].u_bank`), the bank output registers (stage
 R) and the stage X registers. Outputs at the end of X: `lane_valid`, `lane_pixel[3:0][63:0]` (tap
 t's pixel, zero for a disabled tap), `lane_weight[3:0][8:0]`, `lane_tag[11:0]`, and
 `tilebuf_busy`.
@@ -271,19 +271,21 @@ through `drp_stream_slice`, and outputs `bin_credit_return`, `region_done_valid`
 Clock controller (`drp_clkctrl`)
 --------------------------------
 
-Inputs `clk`, `rst_n`, `scan_en`, `mbist_mode`, `work`, `offset_write_valid` and the busy terms.
-Outputs the gated clocks `clk_coordgen`, `clk_seqfill`, `clk_tilebuf`, `clk_lanes`, `clk_psum`,
-their `enabled` registers, the reset registers `reset_frontend`, `reset_coordgen`,
-`reset_seqfill`, `reset_tilebuf`, `reset_lanes`, `reset_psum`, `reset_mbist`, and
+Inputs `clk`, `rst_n`, `scan_en`, `test_mode`, `mbist_mode`, `work`, `offset_write_valid` and
+the busy terms. Outputs the gated clocks `clk_coordgen`, `clk_seqfill`, `clk_tilebuf`,
+`clk_lanes`, `clk_psum`, their `enabled` registers, the reset registers `reset_frontend`,
+`reset_coordgen`, `reset_seqfill`, `reset_tilebuf`, `reset_psum` and `reset_mbist`, `reset_ports`
+(the root register, which clears the pin slices of the front end, fill engine and packer one
+cycle ahead of their units), `test_mode_applied` (to every SRAM wrapper and the tile buffer) and
 `m_axi_aresetn`.
 
 Memory BIST (`drp_mbist`)
 -------------------------
 
-Inputs `mbist_mode` and `mbist_start`. It drives one BIST bus to every wrapper: `bist_write`,
-`bist_read`, `bist_address[7:0]`, `bist_data` (the background bit, repeated over the word) and
-`bist_expect` with `bist_compare` (check the read data of the previous cycle against the
-background bit). Each wrapper takes part only at addresses below its depth, compares its own read
+Inputs `mbist_mode` and `mbist_start`. It drives one BIST bus to every wrapper: `bist_enable`
+(the port select, from `mbist_mode` as taken in reset), `bist_write`, `bist_read`,
+`bist_address[7:0]` and `bist_data` (the background bit, repeated over the word, which a read
+carries as its expected value). Each wrapper takes part only at addresses below its depth, compares its own read
 data and returns `bist_error`, a register set by a mismatch. The controller ORs the 13 error bits
 and drives `mbist_done` and `mbist_fail` from registers. Comparing in the wrappers keeps the
 814 read-data bits off the long wires to the controller.
