@@ -41,6 +41,7 @@ module tb_stream_checks (
     logic [130:0] r_held;
     logic         aresetn_seen_low;
     int unsigned  count;
+    int unsigned  reset_cycle;
 
     initial begin
         reset_history = '1;
@@ -56,23 +57,56 @@ module tb_stream_checks (
         outstanding = 0;
         violations = 0;
         count = 0;
+        reset_cycle = 0;
     end
 
     task automatic flag(input string message);
-        if (violations < 20) begin
+        if (violations < 50) begin
             $display("BENCH FAIL protocol: %s at %0t", message, $realtime);
         end
         violations = violations + 1;
     endtask
 
+    // Names of the outputs in a mask, with the transfers that they complete
+    function automatic string output_names(input logic [4:0] outputs, input logic [4:0] taken);
+        string names [5];
+        string text;
+        names = '{"rgn_ready", "pool_valid", "m_axi_arvalid", "m_axi_rready", "stat_idle"};
+        text = "";
+        for (int i = 0; i < 5; i++) begin
+            if (outputs[i]) begin
+                if (text.len() != 0) begin
+                    text = {text, ", "};
+                end
+                text = {text, names[i]};
+                if (taken[i]) begin
+                    text = {text, " (transfer taken)"};
+                end
+            end
+        end
+        return text;
+    endfunction
+
     always @(posedge clk) begin
         logic recent_reset;
-        logic deep_reset;
+        logic unit_reset;
+        logic [4:0] levels;
+        logic [4:0] taken;
         reset_history = {reset_history[6:0], rst_n};
 
-        // Reset has reached every unit behind the ports four and five edges after the pin
-        deep_reset = !reset_history[4] && !reset_history[5];
+        // Count the cycles from the first with rst_n low, cycle R
+        if (reset_history[1:0] == 2'b10) begin
+            reset_cycle = 0;
+        end else if (reset_cycle < 1000) begin
+            reset_cycle++;
+        end
+
+        // Units see reset three edges after the pin and hold it until three edges after rst_n
+        // rises. The first cycle after it is checked too, as the outputs are registered.
+        unit_reset = !reset_history[3] || !reset_history[4];
         recent_reset = (reset_history != 8'hFF);
+        levels = {1'b0, rready, arvalid, pool_valid, rgn_ready};
+        taken = {1'b0, rvalid, arready, pool_ready, rgn_valid} & levels;
 
         if (active) begin
             // Valid held and payload stable until ready
@@ -102,9 +136,9 @@ module tb_stream_checks (
             if (!aresetn && arvalid) begin
                 flag("m_axi_arvalid high while m_axi_aresetn is low");
             end
-            if (deep_reset && (rgn_ready || pool_valid || arvalid || rready)) begin
-                flag($sformatf("handshake output high in reset: rgn_ready %b pool_valid %b arvalid %b rready %b",
-                               rgn_ready, pool_valid, arvalid, rready));
+            if (unit_reset && levels[3:0] != 0) begin
+                flag($sformatf("%s high in cycle R+%0d of a reset",
+                               output_names({1'b0, levels[3:0]}, taken), reset_cycle));
             end
             if (!aresetn) begin
                 aresetn_seen_low = 1'b1;
