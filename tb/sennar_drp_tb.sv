@@ -93,6 +93,8 @@ module sennar_drp_tb;
     logic        active;
     logic        start;
     logic        rst_n_main;
+    logic        test_mode_main;
+    logic        mbist_mode_main;
     logic        phase_reset;
     logic        next_phase;
     longint      cycle;
@@ -120,6 +122,7 @@ module sennar_drp_tb;
     tb_axi_fabric u_fabric (
         .clk             (clk),
         .active          (active),
+        .ar_hold         (ar_hold),
         .aresetn         (m_axi_aresetn),
         .latency         (latency),
         .ar_gap_percent  (ar_gap_percent),
@@ -151,6 +154,12 @@ module sennar_drp_tb;
     logic        source_done;
     int unsigned source_failures;
     logic        final_error;
+    logic        quiet_reset;
+    logic        stream_test_mode;
+    logic        stream_mbist_mode;
+    logic        ar_hold;
+    logic        pool_hold;
+    logic [4:0]  entry_expect;
 
     tb_region_source u_source (
         .clk          (clk),
@@ -165,6 +174,16 @@ module sennar_drp_tb;
         .rgn_valid    (rgn_valid),
         .rgn_last     (rgn_last),
         .rgn_ready    (rgn_ready),
+        .pool_valid   (pool_valid),
+        .pool_ready   (pool_ready),
+        .arvalid      (m_axi_arvalid),
+        .arready      (m_axi_arready),
+        .quiet_reset  (quiet_reset),
+        .stream_test_mode (stream_test_mode),
+        .stream_mbist_mode(stream_mbist_mode),
+        .ar_hold      (ar_hold),
+        .pool_hold    (pool_hold),
+        .entry_expect (entry_expect),
         .regions_sent (regions_sent),
         .errors_sent  (errors_sent),
         .final_error  (final_error),
@@ -176,6 +195,7 @@ module sennar_drp_tb;
         .clk           (clk),
         .active        (active),
         .next_phase    (next_phase),
+        .hold          (pool_hold),
         .ready_percent (ready_percent),
         .hold_cycles   (hold_cycles),
         .hold_count    (hold_count),
@@ -217,6 +237,8 @@ module sennar_drp_tb;
         .rvalid     (m_axi_rvalid),
         .rready     (m_axi_rready),
         .aresetn    (m_axi_aresetn),
+        .stat_idle  (stat_idle),
+        .entry_expect(entry_expect),
         .outstanding(outstanding),
         .violations (violations)
     );
@@ -312,8 +334,10 @@ module sennar_drp_tb;
         end
     end
 
-    // Reset from the main sequence or from the stream
-    assign rst_n = rst_n_main && !stream_reset;
+    // Reset and modes from the main sequence or from the stream
+    assign rst_n = rst_n_main && !stream_reset && !quiet_reset;
+    assign test_mode = test_mode_main || stream_test_mode;
+    assign mbist_mode = mbist_mode_main || stream_mbist_mode;
 
     task automatic apply_reset(input int cycles);
         rst_n_main = 1'b0;
@@ -489,7 +513,7 @@ module sennar_drp_tb;
         // Leave BIST mode inside a reset and run regions
         rst_n_main = 1'b0;
         @(negedge clk);
-        mbist_mode = 1'b0;
+        mbist_mode_main = 1'b0;
         repeat (10) @(negedge clk);
         rst_n_main = 1'b1;
         repeat (8) @(negedge clk);
@@ -600,9 +624,9 @@ module sennar_drp_tb;
         // their enables are random and the idle run counts any enable as an error
         rst_n_main = 1'b0;
         scan_en = 1'b0;
-        test_mode = 1'b1;
+        test_mode_main = 1'b1;
         scan_in = '0;
-        mbist_mode = 1'b0;
+        mbist_mode_main = 1'b0;
         mbist_start = 1'b0;
         active = 1'b0;
         start = 1'b0;
@@ -615,10 +639,10 @@ module sennar_drp_tb;
 
         // Reset, with the modes chosen inside it
         @(negedge clk);
-        mbist_mode = (test == "mbist" || test == "mbist_stuck" || test == "mbist_reset");
+        mbist_mode_main = (test == "mbist" || test == "mbist_stuck" || test == "mbist_reset");
         repeat (6) @(negedge clk);
         active = 1'b1;
-        test_mode = 1'b0;
+        test_mode_main = 1'b0;
         repeat (6) @(negedge clk);
         rst_n_main = 1'b1;
 

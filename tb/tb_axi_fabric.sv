@@ -3,6 +3,7 @@
 module tb_axi_fabric (
     input  logic         clk,
     input  logic         active,
+    input  logic         ar_hold,
     input  logic         aresetn,
     input  int unsigned  latency,
     input  int unsigned  ar_gap_percent,
@@ -202,7 +203,7 @@ module tb_axi_fabric (
                 rlast <= (beat == 7);
             end
 
-            arready <= (count < DEPTH - 2)
+            arready <= (count < DEPTH - 2) && !ar_hold
                        && ((ar_gap_percent == 0) || ($urandom_range(99) >= ar_gap_percent));
             outstanding <= count;
         end

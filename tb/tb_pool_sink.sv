@@ -4,6 +4,7 @@ module tb_pool_sink (
     input  logic         clk,
     input  logic         active,
     input  logic         next_phase,
+    input  logic         hold,
     input  int unsigned  ready_percent,
     input  int unsigned  hold_cycles,
     input  int unsigned  hold_count,
@@ -132,7 +133,7 @@ module tb_pool_sink (
             holds_done = holds_done + 1;
             wanted_ready = 1'b0;
         end
-        pool_ready <= active && wanted_ready;
+        pool_ready <= active && wanted_ready && !hold;
     end
 
 endmodule

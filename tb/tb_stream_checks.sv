@@ -24,6 +24,8 @@ module tb_stream_checks (
     input  logic         rvalid,
     input  logic         rready,
     input  logic         aresetn,
+    input  logic         stat_idle,
+    input  logic [4:0]   entry_expect,
     output int unsigned  outstanding,
     output int unsigned  violations
 );
@@ -105,7 +107,7 @@ module tb_stream_checks (
         // rises. The first cycle after it is checked too, as the outputs are registered.
         unit_reset = !reset_history[3] || !reset_history[4];
         recent_reset = (reset_history != 8'hFF);
-        levels = {1'b0, rready, arvalid, pool_valid, rgn_ready};
+        levels = {stat_idle, rready, arvalid, pool_valid, rgn_ready};
         taken = {1'b0, rvalid, arready, pool_ready, rgn_valid} & levels;
 
         if (active) begin
@@ -139,6 +141,17 @@ module tb_stream_checks (
             if (unit_reset && levels[3:0] != 0) begin
                 flag($sformatf("%s high in cycle R+%0d of a reset",
                                output_names({1'b0, levels[3:0]}, taken), reset_cycle));
+            end
+
+            // A reset that must start with outputs high finds them high in its last cycle
+            // before the units see it
+            if (reset_history[2:0] == 3'b000 && reset_cycle == 2 && entry_expect != 0) begin
+                if ((levels & entry_expect) != entry_expect) begin
+                    flag($sformatf("%s low in cycle R+2 of a reset that must find it high",
+                                   output_names(entry_expect & ~levels, '0)));
+                end else begin
+                    $display("checks: %s high in cycle R+2 of a reset", output_names(entry_expect, '0));
+                end
             end
             if (!aresetn) begin
                 aresetn_seen_low = 1'b1;
