@@ -160,8 +160,9 @@ module sennar_drp_tb;
     logic        ar_hold;
     logic        pool_hold;
     logic [4:0]  entry_expect;
+    logic [3:0]  region_slot [MAX_REGIONS];
 
-    tb_region_source u_source (
+    tb_region_source #(.MAX_REGIONS(MAX_REGIONS)) u_source (
         .clk          (clk),
         .start        (start),
         .cycle        (cycle),
@@ -184,6 +185,7 @@ module sennar_drp_tb;
         .ar_hold      (ar_hold),
         .pool_hold    (pool_hold),
         .entry_expect (entry_expect),
+        .region_slot  (region_slot),
         .regions_sent (regions_sent),
         .errors_sent  (errors_sent),
         .final_error  (final_error),
@@ -191,11 +193,12 @@ module sennar_drp_tb;
         .failures     (source_failures)
     );
 
-    tb_pool_sink u_sink (
+    tb_pool_sink #(.MAX_REGIONS(MAX_REGIONS)) u_sink (
         .clk           (clk),
         .active        (active),
         .next_phase    (next_phase),
         .hold          (pool_hold),
+        .region_slot   (region_slot),
         .ready_percent (ready_percent),
         .hold_cycles   (hold_cycles),
         .hold_count    (hold_count),

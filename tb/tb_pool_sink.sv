@@ -1,10 +1,13 @@
 // Pooled stream sink and checker
 
-module tb_pool_sink (
+module tb_pool_sink #(
+    parameter int MAX_REGIONS = 256
+) (
     input  logic         clk,
     input  logic         active,
     input  logic         next_phase,
     input  logic         hold,
+    input  logic [3:0]   region_slot [MAX_REGIONS],
     input  int unsigned  ready_percent,
     input  int unsigned  hold_cycles,
     input  int unsigned  hold_count,
@@ -28,6 +31,8 @@ module tb_pool_sink (
     int unsigned  holding;
     int unsigned  holds_done;
     int unsigned  held_pointer;
+    logic [24:0]  words_differing;
+    int unsigned  regions_differing;
     string        test;
 
     function automatic int unsigned phase_start(input int unsigned wanted);
@@ -50,6 +55,20 @@ module tb_pool_sink (
         return size;
     endfunction
 
+    function automatic string word_list(input logic [24:0] words);
+        string text;
+        text = "";
+        for (int k = 0; k < 25; k++) begin
+            if (words[k]) begin
+                if (text.len() != 0) begin
+                    text = {text, ", "};
+                end
+                text = {text, $sformatf("%0d", k)};
+            end
+        end
+        return text;
+    endfunction
+
     initial begin
         pool_ready = 1'b0;
         beats = 0;
@@ -61,6 +80,8 @@ module tb_pool_sink (
         holding = 0;
         holds_done = 0;
         held_pointer = 0;
+        words_differing = '0;
+        regions_differing = 0;
         for (int i = 0; i < ENTRIES; i++) begin
             expect_beats[i] = '0;
         end
@@ -92,6 +113,7 @@ module tb_pool_sink (
             expected_beats <= phase_size(phase);
             beats <= 0;
             regions_done <= 0;
+            words_differing = '0;
         end else if (active && pool_valid && pool_ready) begin
             entry = (pointer <= count) ? expect_beats[pointer] : '0;
             if (pointer > count || entry[157] != phase[0]) begin
@@ -108,8 +130,23 @@ module tb_pool_sink (
                                  entry[156], pool_data, pool_last);
                     end
                     mismatches <= mismatches + 1;
+                    words_differing[entry[155:148]] = 1'b1;
                 end
                 pointer = pointer + 1;
+
+                // Name the offset words whose bins differ, once the region's last beat is in.
+                // Beat k of a slice holds bins 2k and 2k + 1, whose offsets are word k.
+                if (entry[156] && words_differing != 0) begin
+                    if (regions_differing < 40) begin
+                        $display("BENCH FAIL region %0d, offset slot %0d: pooled bins differ from the model in offset words %s",
+                                 entry[139:128], entry[139:128] < MAX_REGIONS ? region_slot[entry[139:128]] : 4'hF,
+                                 word_list(words_differing));
+                    end
+                    regions_differing++;
+                end
+                if (entry[156]) begin
+                    words_differing = '0;
+                end
             end
             beats <= beats + 1;
             if (pool_last) begin

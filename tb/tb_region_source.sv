@@ -1,6 +1,8 @@
 // Region stream source
 
-module tb_region_source (
+module tb_region_source #(
+    parameter int MAX_REGIONS = 256
+) (
     input  logic        clk,
     input  logic        start,
     input  longint      cycle,
@@ -23,6 +25,7 @@ module tb_region_source (
     output logic        ar_hold,
     output logic        pool_hold,
     output logic [4:0]  entry_expect,
+    output logic [3:0]  region_slot [MAX_REGIONS],
     output int unsigned regions_sent,
     output int unsigned errors_sent,
     output logic        final_error,
@@ -89,6 +92,9 @@ module tb_region_source (
         entry_expect = '0;
         armed = 1'b0;
         armed_data = '0;
+        for (int i = 0; i < MAX_REGIONS; i++) begin
+            region_slot[i] = '0;
+        end
     end
 
     // Pins of a quiet reset in cycle step, counted from the first cycle with rst_n low.
@@ -266,6 +272,9 @@ module tb_region_source (
         rgn_valid = 1'b0;
         regions_sent = regions_sent + int'(region);
         errors_sent = errors_sent + int'(error);
+        if (region && regions_sent <= MAX_REGIONS) begin
+            region_slot[regions_sent - 1] = data[43:40];
+        end
 
         // The beat was taken in the cycle before, which the armed reset counts from
         if (armed) begin
