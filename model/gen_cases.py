@@ -26,6 +26,17 @@ IDLE = 0xC
 REGION_CYCLES = 6272
 QUARTER_PERIOD = 4 * REGION_CYCLES
 
+# RESET takes its kind in bits 63:60. A phase reset cuts the regions in flight, after which the
+# pooled stream and the bursts start again from the next phase. A quiet reset comes with no
+# region in flight and keeps the phase.
+QUIET_RESET = 1 << 60
+AFTER_BEAT = 1 << 4
+TEST_MODE = 1
+MBIST_MODE = 2
+
+# Outputs that a reset must find high in its third cycle, in bits 52:48
+ENTRY_OUTPUTS = ("rgn_ready", "pool_valid", "m_axi_arvalid", "m_axi_rready", "stat_idle")
+
 
 class Case:
     def __init__(self, name, seed):
@@ -75,6 +86,22 @@ class Case:
 
     def command(self, kind, value=0):
         self.entries.append((kind, value))
+
+    def quiet_reset(self, expect=(), low=5, beat=None, lead=0, mode=0, mode_cycle=0,
+                    mode_cycles=30, back=6):
+        """A reset with no region in flight, so the phase is kept. With a beat, rst_n falls lead
+        cycles after the cycle that takes it. A mode reset raises test_mode or mbist_mode in
+        cycle R + mode_cycle, stays in that mode for mode_cycles cycles with rst_n high, and
+        goes back to func mode with a reset of back cycles."""
+        value = QUIET_RESET | low | entry_bits(expect)
+        if beat is not None:
+            value |= AFTER_BEAT | lead << 5
+        if mode:
+            value |= mode << 7 | mode_cycle << 9 | mode_cycles << 11 | back << 21
+        self.command(RESET, value)
+        if beat is not None:
+            self.send([beat])
+        self.frontend.reset()
 
     def reset(self):
         self.frontend.reset()
@@ -239,6 +266,23 @@ def region_with_tiles(rng, config, nx, ny, slot, set_index, limit=3000):
         if not fp.empty and (fp.nx, fp.ny) == (nx, ny):
             return descriptor, offsets
     raise RuntimeError(f"no {nx}x{ny} region found")
+
+
+def entry_bits(outputs):
+    return sum(1 << (48 + ENTRY_OUTPUTS.index(name)) for name in outputs)
+
+
+def pooled_beats(descriptor, config, words):
+    region = m.Region(0, 0, descriptor, config, m.words_to_offsets(words))
+    return [data for data, _ in m.pool_region(region)]
+
+
+def every_word_shows(descriptor, config, old_words, new_words):
+    """Each new offset word changes its own pooled beat. Beat k of a slice holds the bins of
+    word k alone, so an old word left in the slot shows in that beat."""
+    old_beats = pooled_beats(descriptor, config, old_words)
+    new_beats = pooled_beats(descriptor, config, new_words)
+    return all(old != new for old, new in zip(old_beats, new_beats))
 
 
 # Runs
@@ -514,6 +558,33 @@ def build_mbist_reset(case):
         case.offsets(n, offsets)
         case.region(descriptor)
     case.notes.append("regions after a BIST cut short by reset")
+
+    # Offset packets for slot 6 that end 0 to 2 cycles before rst_n falls, with test_mode or
+    # mbist_mode raised in each of the first three cycles of the reset, then a region of the slot
+    # back in func mode
+    slot = 6
+    small = map_config(rng, 32, 32, 1, scale=1, shift=9)
+    descriptor = m.Descriptor(16 * 7, 16 * 7, 40, 40, slot, 1)
+    case.offsets(slot, random_offsets(rng, 12000))
+    for mode in (TEST_MODE, MBIST_MODE):
+        for lead in range(3):
+            for mode_cycle in range(3):
+                case.command(WAIT_REGIONS, case.phase_regions())
+                case.command(IDLE, 16)
+                old_words = case.frontend.offset_words[slot * 25:(slot + 1) * 25]
+                for _ in range(100):
+                    offsets = random_offsets(rng, 12000)
+                    if every_word_shows(descriptor, small, old_words, m.offsets_to_words(offsets)):
+                        break
+                else:
+                    raise RuntimeError("no offsets that change every pooled beat found")
+                packet = m.offsets_packet(slot, offsets)
+                case.send(packet[:-1])
+                case.quiet_reset(expect=("rgn_ready", "m_axi_rready"), beat=packet[-1], lead=lead,
+                                 mode=mode, mode_cycle=mode_cycle)
+                case.config(1, small)
+                case.region(descriptor)
+    case.notes.append("18 offset packets ending at a reset into test or BIST mode")
 
 
 def build_mix(case):

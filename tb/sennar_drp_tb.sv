@@ -424,7 +424,7 @@ module sennar_drp_tb;
             "mbist", "mbist_stuck": watchdog_cycles = 4000;
             "mbist_reset": begin
                 latency = 50;
-                watchdog_cycles = 12000;
+                watchdog_cycles = 40000;
             end
             "mix": begin
                 latency = 80;
