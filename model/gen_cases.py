@@ -87,6 +87,13 @@ class Case:
     def command(self, kind, value=0):
         self.entries.append((kind, value))
 
+    def phase_reset(self, pool_beats, hold=0, expect=()):
+        """A 5-cycle reset once the phase has pooled this many beats. With a hold, the AR channel
+        is held until a request waits and then the pooled stream until a beat waits, each for at
+        most hold cycles, and both are let go in the third cycle of the reset."""
+        self.command(RESET, pool_beats | hold << 32 | entry_bits(expect))
+        self.reset()
+
     def quiet_reset(self, expect=(), low=5, beat=None, lead=0, mode=0, mode_cycle=0,
                     mode_cycles=30, back=6):
         """A reset with no region in flight, so the phase is kept. With a beat, rst_n falls lead
@@ -102,6 +109,10 @@ class Case:
         if beat is not None:
             self.send([beat])
         self.frontend.reset()
+
+    def phase_beats(self):
+        return sum(25 * r.config.slice_count for r in self.frontend.regions
+                   if r.phase == self.frontend.phase)
 
     def reset(self):
         self.frontend.reset()
@@ -585,6 +596,27 @@ def build_mbist_reset(case):
                 case.config(1, small)
                 case.region(descriptor)
     case.notes.append("18 offset packets ending at a reset into test or BIST mode")
+
+    # Reset with every handshake output high, in the second of six slices
+    busy = map_config(rng, 64, 64, 6, scale=1, shift=10)
+    case.command(WAIT_REGIONS, case.phase_regions())
+    case.config(0, busy)
+    busy_region, offsets = region_with_tiles(rng, busy, 2, 2, 2, 0)
+    case.offsets(2, offsets)
+    pool_beats = case.phase_beats() + 44
+    case.region(busy_region)
+    case.phase_reset(pool_beats, hold=400, expect=ENTRY_OUTPUTS[:4])
+    case.config(0, busy)
+    case.region(busy_region)
+
+    # Reset of the idle block, with a descriptor of the zero set offered from its fourth cycle
+    case.command(WAIT_REGIONS, case.phase_regions())
+    case.command(IDLE, 16)
+    case.quiet_reset(expect=("rgn_ready", "m_axi_rready", "stat_idle"))
+    case.region(m.Descriptor(0, 0, 2, 2, 0, 0))
+    case.config(1, small)
+    case.region(descriptor)
+    case.notes.append("resets with the handshake outputs high, busy and idle")
 
 
 def build_mix(case):
