@@ -581,7 +581,7 @@ def build_mbist_reset(case):
         for lead in range(3):
             for mode_cycle in range(3):
                 case.command(WAIT_REGIONS, case.phase_regions())
-                case.command(IDLE, 16)
+                case.command(IDLE, 100)
                 old_words = case.frontend.offset_words[slot * 25:(slot + 1) * 25]
                 for _ in range(100):
                     offsets = random_offsets(rng, 12000)
