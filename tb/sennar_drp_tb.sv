@@ -264,6 +264,9 @@ module sennar_drp_tb;
     logic        quiet_expected;
     logic [7:0]  settle;
     int unsigned errors_seen;
+    int unsigned func_starts;
+    longint      func_start_first;
+    longint      func_start_last;
 
     initial begin
         cycle = 0;
@@ -276,6 +279,9 @@ module sennar_drp_tb;
         quiet_expected = 1'b0;
         settle = '0;
         errors_seen = 0;
+        func_starts = 0;
+        func_start_first = 0;
+        func_start_last = 0;
     end
 
     always @(posedge clk) begin
@@ -329,7 +335,13 @@ module sennar_drp_tb;
                 fail("stat_error high with no error sent");
             end
             if (!mbist_mode && (mbist_done || mbist_fail)) begin
-                fail("mbist_done or mbist_fail high outside the memory BIST");
+                if (func_starts != 0) begin
+                    fail($sformatf("mbist_done %b, mbist_fail %b in func mode, %0d cycles after mbist_start first rose at cycle %0d: a BIST ran outside BIST mode",
+                                   mbist_done, mbist_fail, total_cycles - func_start_first,
+                                   func_start_first));
+                end else begin
+                    fail("mbist_done or mbist_fail high outside the memory BIST");
+                end
             end
             if (quiet_expected && (pool_valid || m_axi_arvalid)) begin
                 fail("pooled beat or burst request with no region");
@@ -522,10 +534,40 @@ module sennar_drp_tb;
         repeat (8) @(negedge clk);
     endtask
 
-    task automatic run_idle();
-        quiet_expected = 1'b1;
-        repeat (10) @(negedge clk);
-        repeat (2000) begin
+    // Raise mbist_start in func mode, where it must start no BIST
+    task automatic pulse_start_func(input int cycles);
+        if (mbist_mode !== 1'b0 || mbist_start !== 1'b0) begin
+            fail("mbist_start pulse asked for outside func mode or with mbist_start high");
+        end
+        if (func_starts == 0) begin
+            func_start_first = total_cycles;
+        end
+        func_start_last = total_cycles;
+        func_starts++;
+        $display("func start: mbist_start high for %0d cycles from cycle %0d, stat_idle %b, %0d bursts outstanding, %0d pooled beats",
+                 cycles, total_cycles, stat_idle, outstanding, pool_beats);
+        mbist_start = 1'b1;
+        repeat (cycles) @(negedge clk);
+        mbist_start = 1'b0;
+    endtask
+
+    // Confirm the pulses were given and a BIST started by them would have ended in the run
+    task automatic check_func_starts(input int unsigned count);
+        longint after;
+        after = total_cycles - func_start_last;
+        $display("func start: %0d pulses, the last %0d cycles before the end, mbist_done %b, mbist_fail %b",
+                 func_starts, after, mbist_done, mbist_fail);
+        if (func_starts != count) begin
+            fail($sformatf("%0d mbist_start pulses in func mode, expected %0d", func_starts, count));
+        end
+        if (after < longint'(MBIST_LIMIT)) begin
+            fail($sformatf("run ended %0d cycles after an mbist_start pulse, too soon to see a BIST end",
+                           after));
+        end
+    endtask
+
+    task automatic watch_idle(input int cycles);
+        repeat (cycles) begin
             @(negedge clk);
             if (stat_idle !== 1'b1) begin
                 fail("stat_idle low with no region");
@@ -535,6 +577,33 @@ module sennar_drp_tb;
                 fail("stat_error high with no traffic");
                 break;
             end
+        end
+    endtask
+
+    task automatic run_idle();
+        quiet_expected = 1'b1;
+        repeat (10) @(negedge clk);
+        watch_idle(100);
+        pulse_start_func(1);
+        watch_idle(100);
+        pulse_start_func(6);
+        watch_idle(MBIST_LIMIT);
+        check_func_starts(2);
+    endtask
+
+    // Pulse mbist_start while bursts are outstanding and again while pooled beats leave
+    task automatic pulse_start_traffic();
+        wait (outstanding != 0);
+        @(negedge clk);
+        pulse_start_func(1);
+        if (stat_idle) begin
+            fail("block idle at the one-cycle mbist_start pulse");
+        end
+        wait (pool_valid);
+        @(negedge clk);
+        pulse_start_func(8);
+        if (stat_idle) begin
+            fail("block idle at the end of the held mbist_start pulse");
         end
     endtask
 
@@ -651,6 +720,13 @@ module sennar_drp_tb;
 
         case (test)
             "idle": run_idle();
+            "quarter": begin
+                fork
+                    pulse_start_traffic();
+                join_none
+                run_stream();
+                check_func_starts(2);
+            end
             "mbist": begin
                 quiet_expected = 1'b1;
                 run_mbist(1'b0);
