@@ -433,7 +433,7 @@ module sennar_drp_tb;
                 ready_percent = 95;
                 watchdog_cycles = 80000;
             end
-            "mbist", "mbist_stuck": watchdog_cycles = 4000;
+            "mbist", "mbist_stuck": watchdog_cycles = 7000;
             "mbist_reset": begin
                 latency = 50;
                 watchdog_cycles = 40000;
@@ -471,6 +471,8 @@ module sennar_drp_tb;
         end
     end
 
+    longint mbist_done_cycle;
+
     // Memory BIST from start to done
     task automatic run_mbist(input logic expect_fail);
         longint started;
@@ -488,6 +490,7 @@ module sennar_drp_tb;
             @(negedge clk);
         end
         took = total_cycles - started;
+        mbist_done_cycle = total_cycles;
         $display("mbist: done after %0d cycles, fail %b", took, mbist_fail);
         if (mbist_done !== 1'b1) begin
             fail($sformatf("mbist_done not high within %0d cycles", MBIST_LIMIT));
@@ -505,6 +508,26 @@ module sennar_drp_tb;
                 break;
             end
         end
+    endtask
+
+    // Raise mbist_start again after a BIST, which needs a reset to run again
+    task automatic restart_mbist(input logic expect_fail);
+        $display("mbist: mbist_start rises again at cycle %0d, %0d cycles after the BIST ended",
+                 total_cycles, total_cycles - mbist_done_cycle);
+        mbist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        mbist_start = 1'b0;
+
+        // Watch the outputs for longer than a whole BIST
+        repeat (MBIST_LIMIT) begin
+            @(negedge clk);
+            if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) begin
+                fail($sformatf("mbist_done %b, mbist_fail %b after mbist_start rose again with no reset, expected 1 and %b",
+                               mbist_done, mbist_fail, expect_fail));
+                break;
+            end
+        end
+        $display("mbist: mbist_done %b, mbist_fail %b after the second start", mbist_done, mbist_fail);
     endtask
 
     // Cut a BIST short with a minimum-length reset, then run it whole
@@ -730,10 +753,12 @@ module sennar_drp_tb;
             "mbist": begin
                 quiet_expected = 1'b1;
                 run_mbist(1'b0);
+                restart_mbist(1'b0);
             end
             "mbist_stuck": begin
                 quiet_expected = 1'b1;
                 run_mbist(1'b1);
+                restart_mbist(1'b1);
             end
             "mbist_reset": begin
                 quiet_expected = 1'b1;
