@@ -216,6 +216,8 @@ Review of the release 1.3 plan
 The plan of release 1.3 (the status-clear packet as a metal-only change on the rebuilt 1.2
 database) was reviewed once by reading it against the flow scripts, the sign-off configuration,
 the decoder's RTL and the records of releases 1.0 to 1.2. The rows keep the review's own numbers.
+Release 1.3 was not signed off and the present design does not contain it, so the make targets and
+runs named below are those of commit d791698.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +282,43 @@ the decoder's RTL and the records of releases 1.0 to 1.2. The rows keep the revi
      - The changed copy's function checks run after the 1.2 ones in one lane beside the flow,
        which still takes longer, so CI uses no more threads than before.
      - CI on the final head, with its time in the README.
+
+Faults found in release 1.2 at the entry into reset
+---------------------------------------------------
+
+Two faults at the entry into reset were shown at the ports after release 1.2, with cycle R the
+first cycle of `rst_n` low. They changed the RTL, so the layout was built again (release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 22
+     - A reset from a busy state with `rgn_ready`, `pool_valid`, `m_axi_arvalid` and
+       `m_axi_rready` at 1: all four stay 1 in R + 3, the first cycle of the units' reset, and a
+       descriptor, R beat or request taken then is lost or answered by a fabric already in reset.
+       An idle engine holds `m_axi_rready` at 1 behind a closed clock gate.
+     - medium
+     - The four pin slices clear their valid, ready and spare entry from the root reset register,
+       one edge ahead of the units, and every coarse gate is forced open from the pin register, so
+       that the slices behind gates get that edge.
+     - Every reset of every bench run checks the four outputs low from R + 3. The `mbist_reset`
+       run resets once with all four at 1 and once from idle with a descriptor offered from
+       R + 3.
+   * - 23
+     - An offset packet that ends in R - 2 to R, with `test_mode` raised in R to R + 2: the last
+       one to three offset words keep the old values, because `test_mode` disabled the macros
+       straight from the pin while the writes were still under way. `mbist_mode` in R lost the
+       last word the same way through `bist_enable`.
+     - medium
+     - `test_mode` reaches the macros through a register that takes the pin only while the units
+       are in reset and is kept out of the scan chains, so it holds through shift and capture.
+       `bist_enable` follows `mbist_mode` as taken in reset.
+     - The `mbist_reset` run: 18 offset packets ending 0, 1 or 2 cycles before the fall, with
+       `test_mode` or `mbist_mode` raised in R, R + 1 or R + 2, and a region pooled from the slot
+       after a reset back into func mode.
