@@ -32,10 +32,21 @@ module fakeram_32x46 (
         no_enable = $test$plusargs("no_macro_enable");
     end
 
+    // Count clock edges for the idle check
+    // The check starts at the ninth edge. From a random start the enables are random until the bench's
+    // reset, which holds rst_n low from time 0, has reached the units and their test mode register.
+    int edges = 0;
+
+    always @(posedge clk) begin
+        if (edges < 8) begin
+            edges <= edges + 1;
+        end
+    end
+
     // Write, then read the old word
     always @(posedge clk) begin
         if (ce_in) begin
-            if (no_enable) begin
+            if (no_enable && edges >= 8) begin
                 $error("fakeram_32x46 %m enabled while the engine must be idle");
             end
             if (we_in) begin

@@ -35,10 +35,21 @@ module fakeregfile_64x64 (
         no_enable = $test$plusargs("no_macro_enable");
     end
 
+    // Count clock edges for the idle check
+    // The check starts at the ninth edge. From a random start the enables are random until the bench's
+    // reset, which holds rst_n low from time 0, has reached the units and their test mode register.
+    int edges = 0;
+
+    always @(posedge wclk) begin
+        if (edges < 8) begin
+            edges <= edges + 1;
+        end
+    end
+
     // Write port with bit mask
     always @(posedge wclk) begin
         if (wen_in) begin
-            if (no_enable) begin
+            if (no_enable && edges >= 8) begin
                 $error("fakeregfile_64x64 %m write enabled while the engine must be idle");
             end
             mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -48,7 +59,7 @@ module fakeregfile_64x64 (
     // Read port, old data on a same-address write
     always @(posedge rclk) begin
         if (ren_in) begin
-            if (no_enable) begin
+            if (no_enable && edges >= 8) begin
                 $error("fakeregfile_64x64 %m read enabled while the engine must be idle");
             end
             rdata_out <= mem[raddr_in];

@@ -715,8 +715,7 @@ module sennar_drp_tb;
 
     // Main sequence
     initial begin
-        // Hold the macros disabled until reset has acted, because from a random start
-        // their enables are random and the idle run counts any enable as an error
+        // Start the first reset in test mode and leave it before rst_n rises
         rst_n_main = 1'b0;
         scan_en = 1'b0;
         test_mode_main = 1'b1;
