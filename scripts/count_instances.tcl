@@ -70,7 +70,7 @@ proc instance_class {name master type} {
   if {[regexp {^(clkbuf_|clkdelay_|clkslew_|delaybuf_|clkload)} $name] && $buffer} {
     return "clock tree"
   }
-  if {[regexp {^hold[0-9]+$} $name] && $buffer} {
+  if {[regexp {^(hold|eco_hold)[0-9]+$} $name] && $buffer} {
     return "hold buffer"
   }
   if {[regexp {^(input|output)[0-9]+$} $name] && $buffer} {

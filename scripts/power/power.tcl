@@ -30,8 +30,32 @@ if {$::env(POWER_SPEF) eq "-"} {
   read_spef $::env(POWER_SPEF)
   set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
   set drivers [expr {$drivers + [llength [all_inputs]]}]
-  puts "drivers $drivers"
-  report_parasitic_annotation
+
+  # Leave out the outputs that drive no load
+  # An unused output, such as that of every spare gate, has no wire to annotate.
+  report_parasitic_annotation -report_unannotated > $out/unannotated.txt
+  set unconnected 0
+  set missing 0
+  set handle [open $out/unannotated.txt]
+  foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [sta::find_pin $name]
+    set loads 1
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      set loads [expr {$net eq "" || $net eq "NULL" ? 0 : [llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
+    }
+    if {$loads == 0} {
+      incr unconnected
+    } else {
+      incr missing
+    }
+  }
+  close $handle
+  puts "drivers [expr {$drivers - $unconnected}]"
+  puts "outputs without a load $unconnected"
+  puts "Found $missing unannotated drivers."
 }
 puts "end parasitics"
 
