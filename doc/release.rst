@@ -327,6 +327,11 @@ another run. From 1.2 on, `make signoff` prints both hashes.
      - 8
      - `196167e92bbad91612f4e4f3e41e1aaf1f9ee33e153494cb48947dc05915f817`
      - `3ad6f5839f713508fba1118647632fecc2421a2c986f25725dfe02292b1482ec`
+   * - 1.4 (not signed off in full)
+     - 487facb (r39, r40)
+     - 8
+     - `7878c9b350dc6069ddcf9f3d060521bd3809ec2280cf7fb3d3a58cd67264098c`
+     - `ddebb09aefa8231a57475944d2e7d968d5853a659cd4f90166b0ce1ca0d26bee`
 
 Before and after
 ----------------
@@ -528,8 +533,12 @@ the release database's own libraries, whose access points still pointed at the r
 Commit 1304d32 reads the layout into a database of its own from the LEF and copies the release
 database's layer and via parasitics into it. On r36's route the fixed merge writes the same
 `final.def`, its clock leaf net extracts to the same 867.2 ohm, and the whole 1.3 sign-off passes on
-it (`SIGNOFF PASS sennar_drp: 30 passed`), outside a release run. Two release runs of 1304d32, with `--release` on the first, are the
-next work.
+it (`SIGNOFF PASS sennar_drp: 30 passed`), outside a release run. No release run of 1304d32 was
+made. Two faults at the entry into reset were found in the 1.2 RTL before that (doc/design_review.rst,
+findings 22 and 23), and their mend changes the base layers, so release 1.4 is a new layout of the 1.2
+RTL with the mend, without the status clear. Release 1.3 stays unsigned and is not handed off. Its
+patches, the metal-only stage and its scripts stay in the repository outside the build and CI, and
+they run at commit d791698.
 
 The 1.3 hashes below are those of r36 and r37.
 
@@ -653,4 +662,141 @@ Known weaknesses of 1.3
        layout against the new netlist
    * - straddling-load power below full load, SRAM views typical-only, spare register size,
        DRT-1231 cause unknown, mutant 101
+     - as in 1.2
+
+Release 1.4
+===========
+
+Release 1.4 mends two faults of the 1.2 RTL at the entry into reset (doc/design_review.rst,
+findings 22 and 23) and is laid out anew from that RTL. It does not contain the status clear of
+release 1.3.
+
+* The pin slices of the region stream, the AR and R channels and the pooled stream clear their
+  valid, ready and spare entry from the root reset register, one edge ahead of their units, and
+  every coarse clock gate is forced open from the pin register. `rgn_ready`, `pool_valid`,
+  `m_axi_arvalid` and `m_axi_rready` are then low from the first cycle of the units' reset.
+* `test_mode` reaches the SRAM wrappers and the tile buffer's read-pending register through one
+  register of the clock controller, which takes the pin only while the units are in reset and is
+  kept out of the scan chains (`non_scan_registers` in flow/settings.tcl). `bist_enable` follows
+  `mbist_mode` as the BIST controller takes it in reset. Offset writes still under way when
+  `rst_n` falls are no longer blocked when either mode changes in the first cycles of reset.
+* The bench checks the four handshake outputs low from R + 3 in every reset of every run, and the
+  `mbist_reset` run holds the tests of both faults. The `idle` and `quarter` runs raise
+  `mbist_start` in func mode, and the `mbist` runs raise it again after the BIST ends. The macro
+  models' idle check starts at the ninth clock edge, since the bench's test mode no longer holds the
+  SRAMs disabled from time 0.
+
+Status
+------
+
+Release 1.4 is built and checked, but not signed off in full. Two runs of `make signoff` at the
+release count of 8 threads, each in a clean clone of 487facb with an empty build folder and an
+empty HOME, ran side by side and uninterrupted, in 3 h 36 min 19 s (r39) and 3 h 35 min 55 s (r40),
+and printed the same hashes of `final.def` and `final.gds` (runs/r39_release_1_4.rst). Both ended
+with exit 2: sign-off failed `gatesim` (27 passed), because the macro models' idle check counted
+SRAM enables from time 0, and the instance count, the power script and the clock report failed.
+
+Commit 8b85572 starts the idle check at the ninth edge, and 711cbe5 gives the instance count the
+ECO's mended hold buffers and leaves drivers without a load out of the power script's parasitic
+share. Neither changes an input of the layout. On r39's database at those commits
+`signoff run signoff/sennar_drp.toml --release` gives `SIGNOFF PASS sennar_drp: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, and the instance count and the power script
+pass. The clock report still misses skew (62.0 ps at SS, 50 ps), insertion (485.1 ps at SS, 450 ps)
+and the port registers (27.8 ps at FF, 25 ps), which signoff/pending lists. `make handoff-compare`
+passed on r39's hand-off views. No single `make signoff` of the head commit has run.
+
+Before and after
+----------------
+
+The 1.2 column comes from r33 (b8a411c), the 1.4 column from r39 (487facb), with the project's
+scripts unless a row names sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 1.2 (r33)
+     - 1.4 (r39)
+   * - rgn_ready, pool_valid, m_axi_arvalid, m_axi_rready in R + 3 of a reset
+     - low
+     - 1 where they were 1 before
+     - low (bench, every reset)
+   * - offset words written when `test_mode` or `mbist_mode` rises in R to R + 2
+     - every word
+     - 22 to 24 of 25
+     - every word (bench, 18 cases)
+   * - sign-off
+     - SIGNOFF PASS
+     - 29 passed
+     - 29 passed (`--release`, at 8b85572)
+   * - setup at SS, hold at FF (sign-off)
+     - at least 0
+     - +21.1, +7.0 ps
+     - +18.8, +8.0 ps
+   * - clock insertion and skew at SS
+     - 450 ps, 50 ps
+     - 392.5 to 439.0 ps, 46.5 ps
+     - 423.0 to 485.1 ps, 62.0 ps
+   * - port registers from the mean, SS / TT / FF
+     - 25 ps
+     - 21.6 / 15.6 / 15.9 ps
+     - 24.5 / 24.5 / 27.8 ps
+   * - instances without fill, decap, taps and endcaps
+     - about 50,000
+     - 56,717
+     - 57,107
+   * - spare groups, worst reach of a register
+     - 25 um
+     - 26, 22.9 um
+     - 28, 23.0 um
+   * - SLVT share, gated flops
+     - 32%, 90%
+     - 12.5%, 92.6%
+     - 12.4%, 92.5%
+   * - standard-cell power at full load, idle, quarter (TT)
+     - 15%, 40%
+     - 26.35 mW, 8.3%, 33.1%
+     - 26.13 mW, 8.4%, 33.2%
+   * - clock network power at full load
+     -
+     - 8.29 mW
+     - 7.89 mW
+   * - power on the workload (sign-off)
+     -
+     - 116.5 mW
+     - 116.3 mW
+   * - static drop, VDD / VSS
+     - 2.4%
+     - 2.22% / 1.92%
+     - 2.24% / 1.91%
+   * - second clean run
+     - same `final.def` and `final.gds`
+     - r33, r34
+     - r39, r40
+
+Known weaknesses of 1.4
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - clock report: skew, insertion and port registers over the project's targets
+     - the routing stage's second and third balancing passes read the tile buffer's branch early on
+       incremental global routes and delayed it further; one pass on the first global route gave
+       41.8 ps of skew and 462.2 ps of insertion on the routed trial r41, whose ECO and sign-off
+       were not run (runs/r39_release_1_4.rst)
+   * - no single `make signoff` of the head commit
+     - the release runs ran at 487facb; sign-off and the mended scripts ran again on r39's
+       database at 8b85572 and 711cbe5, which change no input of the layout
+   * - the test mode register is outside the scan chains
+     - scan test does not cover its own faults; it must hold its value through shift and capture
+   * - mutants 0 and 104 survive besides 101
+     - neither shows at the ports (runs/r05_mutants.rst)
+   * - the status clear of 1.3 is not in 1.4
+     - 1.3 was a metal-only change of the 1.2 database; its patches run at d791698
+   * - straddling-load power below full load, SRAM views typical-only, spare register size,
+       DRT-1231 cause unknown, the deck's windows
      - as in 1.2

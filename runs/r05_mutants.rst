@@ -36,3 +36,32 @@ survivors:
 After the new cases: all 30 general mutants caught (100%) and 19 of 20 control mutants (95%),
 against bars of 85% and 70%. Coverage over the 12 runs: 99.4% of lines and 98.9% of branches
 (commit 456ef57, `--only coverage`), against 90% each.
+
+Reset-entry change
+------------------
+
+The mend of the reset entry (commit 1988db1) changed the RTL, so sign-off draws another set of
+mutants. On 074c8ed, with the new bench checks, `--only mutants` caught 29 of 30 general mutants
+and 18 of 20 control mutants, one of them proved equivalent, and listed three survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - answer
+   * - 0, `drp_tilebuf.sv`: `~test_mode_applied` held at 1 in the bank read-pending term
+     - Not killable at the ports in any operation that the specification allows. The term only
+       keeps the bank output registers closed while test mode is applied, where no region is sent,
+       so that scan capture does not load the SRAMs' unknown outputs. Only a gate-level capture
+       with unknown SRAM outputs would show it, and no such simulation is run.
+   * - 101, `drp_packer.sv`: `pair[0]` inverted on the idle hold path
+     - As above.
+   * - 104, `drp_mbist.sv`: the match of the IDLE state held at 1
+     - Not killable at the ports. The BIST controller then also takes a rising `mbist_start` in
+       its done state and runs the last March element again, one read of address 255 expecting 0,
+       which every SRAM holds after a BIST, and `mbist_done` and `mbist_fail` hold their values. The
+       `mbist` and `mbist_stuck` runs now raise `mbist_start` again after the BIST ends and check
+       that both outputs hold, and the `idle` and `quarter` runs raise it in func mode and check
+       that no BIST starts. A controller that ignores the mode or clears `mbist_done` on a new
+       start fails them, and mutant 104 passes. Sign-off's proof of it did not finish.

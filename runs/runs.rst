@@ -333,6 +333,42 @@ routed have no overflow or DRC figure.
      - router check 0
      -
      - r36_release_1_3
+   * - reset-entry mend, 1988db1, 8 threads (r38)
+     - stopped at the clock tree when r39 and r40 started
+     - +10.3 (placement estimate)
+     - 0
+     - -10.9 (placement estimate)
+     - not routed
+     - not routed
+     - 7,462.0 (placement)
+     - r39_release_1_4
+   * - release 1.4 run; clean clone of 487facb from an empty build folder, 8 threads (r39)
+     - GDS, sign-off FAIL on gatesim (the idle check of the macro models), then SIGNOFF PASS (28) at 8b85572; clock report misses skew, insertion and port registers
+     - +18.8 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers; clock skew 62.0 ps, insertion 485.1 ps at SS
+     - 7,985.8 (sign-off)
+     - r39_release_1_4
+   * - second release 1.4 run, side by side with r39; clean clone of 487facb, 8 threads (r40)
+     - as r39, the same final.def and final.gds
+     - +18.8 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - router 0; deck 0 judged markers
+     - 7,985.8 (sign-off)
+     - r39_release_1_4
+   * - trial of the routing stage on r39's tree: one balancing pass on the first global route (r41)
+     - detailed route and its extraction; ECO not run
+     - +5.1 (routed, flow SDC)
+     - 0
+     - -4.5 (routed, flow SDC)
+     - 0
+     - router 0; clock skew 41.8 ps, insertion 462.2 ps at SS
+     -
+     - r39_release_1_4
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -348,4 +384,4 @@ timing in both directions), r26_delay_cells (the tree's delay cells ahead of the
 clock-tree trials), r27_eco_reroute (DRT-1231 in the repair rounds and a full detailed route), r33_clock_findings (the
 latest clock pins and the delay cells of the second balancing on release 1.2), r36_metal_eco (the
 metal-only stage of release 1.3, its trials and the 1.2 rebuild), r36_release_1_3 (the release
-1.3 runs).
+1.3 runs), r39_release_1_4 (the release 1.4 runs, the clock tree's misses and the trial r41).
