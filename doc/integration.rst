@@ -172,8 +172,8 @@ Fabric port
 The block is an AXI4 read manager with one ID and no write channels. Every burst is INCR, 8 beats
 of 16 bytes, 128-byte aligned, and at most 64 are outstanding. The latency is that of a burst
 alone on the fabric. Full throughput holds up to 600 cycles when the fabric then returns a beat
-every cycle. It needs at least 128 beats in every 196 cycles on average, and at 0.70 beats a cycle
-it holds up to 550 cycles. A SLVERR or DECERR response reads as zero and sets `stat_error`.
+every cycle. It needs at least 128 beats in every 196 cycles on average, and at a steady 0.70 beats
+a cycle (7 beats in every 10 cycles) it holds up to 550 cycles. A SLVERR or DECERR response reads as zero and sets `stat_error`.
 
 Feature map layout
 ------------------

@@ -395,4 +395,6 @@ An R beat with SLVERR or DECERR that is taken in cycle t sets `stat_error` from 
 the number of cycles that the beat waits in the R pin slice while the beats ahead of it are held
 by the bank arbiter. Every beat of the first burst after idle or reset has W = 0. In other traffic
 W depends on the samples that the engine issues. It cannot be seen at the ports and can last
-several passes of 196 cycles.
+several passes of 196 cycles. An error has set `stat_error` by the first cycle in which `stat_idle`
+reads 1 after the beat that shows it, counted from u + 2 for a beat taken at the pins in cycle u and
+from t + 1 for an R beat taken in cycle t.

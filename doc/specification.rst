@@ -92,9 +92,8 @@ The engine handles one sample across all eight lanes per cycle. A slice of a reg
 = 196 cycles. A 256-channel region whose footprint is one tile therefore costs 6,272 cycles, and
 this rate holds back to back in the sustained workload with clock gating on. The fabric latency
 is that of a burst alone on the fabric. Full throughput holds up to 600 cycles when the fabric then
-returns a beat every cycle. It needs at least 128 beats in every 196 cycles on average, and at 0.70
-beats a cycle it holds up to 550 cycles. The derivation of the latency bound is under `Tile slots
-and fill`_.
+returns a beat every cycle. The bound for a slower fabric is given under Fabric port in
+:doc:`integration`. The latency bound is derived under `Tile slots and fill`_.
 
 The lane count is the top-level parameter `LANES`. The trial synthesis set it to 8 (runs/ has the
 count). The 4-lane variant with 256x32 banks would need the fill mapping derived again, so the
