@@ -274,9 +274,10 @@ gates, and its hold is repaired and signed off in the shift mode like any other.
    * - 4
      - Set `scan_en` = 1 and shift the result out while the next pattern goes in.
    * - 5
-     - To leave scan test, drive `rst_n` low, set `test_mode` = 0 and reset the block. The SRAMs
-       stay disabled until the reset has cleared the scan data in the units, so the offsets
-       written before the scan test are kept.
+     - To leave scan test, set `scan_en` = 0, drive `rst_n` low, set `test_mode` = 0 and reset
+       the block. The SRAMs stay disabled until the reset has cleared the scan data in the units,
+       so the offsets written before the scan test are kept. `test_mode` is applied only by a
+       reset with `scan_en` = 0.
 
 Change `scan_en` at least one shift period before the next rising edge of `clk`. Every sign-off
 mode holds `scan_en` constant, and only the flow's repair constraints time its paths, at ten core

@@ -10,8 +10,8 @@ Ports
 All ports are synchronous to the rising edge of `clk`. Every input but `scan_en` and `test_mode`
 is registered at its pin, and every output comes straight from a register. `scan_en` acts at once
 on the test input of every clock gate and the scan enable of every flop. `test_mode` is taken into
-a register outside the scan chains only while the units are in reset, so it acts on the macros
-from the reset in which it changes.
+a register outside the scan chains from the fourth edge in a row that samples `rst_n` low with
+`scan_en` low, so it acts on the macros from the reset in which it changes.
 
 .. list-table::
    :header-rows: 1

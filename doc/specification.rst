@@ -402,9 +402,13 @@ The modes are:
 `test_mode` and `mbist_mode` change only during reset, and both act on the macros only from the
 cycle after the units' reset registers are asserted. Up to then, offset writes of beats taken
 before the reset still reach the offset store. `test_mode` reaches the macros through one register
-in the clock controller that takes the pin only while the units are in reset. It is kept out of
-the scan chains, so it holds through shift and capture, and after scan test it keeps the macros
-disabled until the reset has cleared the scan data in the units. While it is 1, every macro's
+in the clock controller (`test_mode_applied`). It takes the pin on the fourth and every later edge
+in a row that samples `rst_n` low with `scan_en` low, which three further registers
+(`reset_held`) count. The fourth such edge is the first at which the pin, root and unit reset
+registers all hold the reset. These four registers are kept out of the scan chains, so a scan load
+sets none of them. `test_mode_applied` therefore holds through shift and capture, and after scan
+test it keeps the macros disabled until the reset has cleared the scan data in the units, whatever
+the last shift leaves in the reset registers. While it is 1, every macro's
 enables are low, so scan capture neither writes a macro nor reads unknown data from one.
 `mbist_mode` reaches the wrappers' port select (`bist_enable`) through a register of the BIST
 controller that also takes it only in reset.

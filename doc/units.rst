@@ -277,7 +277,8 @@ the busy terms. Outputs the gated clocks `clk_coordgen`, `clk_seqfill`, `clk_til
 `reset_coordgen`, `reset_seqfill`, `reset_tilebuf`, `reset_psum` and `reset_mbist`, `reset_ports`
 (the root register, which clears the pin slices of the front end, fill engine and packer one
 cycle ahead of their units), `test_mode_applied` (to every SRAM wrapper and the tile buffer) and
-`m_axi_aresetn`.
+`m_axi_aresetn`. `test_mode_applied` and the count of reset edges that loads it (`reset_held`) are
+plain flops outside the scan chains.
 
 Memory BIST (`drp_mbist`)
 -------------------------

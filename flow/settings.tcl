@@ -26,9 +26,13 @@ set m9_strap_step 2.9
 set m9_straps_per_pad 8
 
 # Scan
-# The register that applies test_mode to the macros must hold its value through shift and capture, so it
-# stays a plain flop outside the chains.
-set non_scan_registers {u_clkctrl.test_mode_applied*}
+# The register that applies test_mode to the macros and the count of reset edges that loads it must hold
+# their values through shift and capture, so they stay plain flops outside the chains. Each pattern is given
+# with the number of flops that it must match.
+set non_scan_registers {
+  u_clkctrl.test_mode_applied* 1
+  u_clkctrl.reset_held* 3
+}
 
 # Placement
 # Scan flops and clock gates stay free for sizing here, unlike in synthesis.

@@ -98,13 +98,26 @@ module drp_clkctrl (
         m_axi_aresetn <= !reset_seqfill;
     end
 
+    // Count the edges that sample rst_n low outside scan shift.
+    // reset_held[2] is set from the third such edge in a row, when the pin, root and unit reset
+    // registers all hold the reset. These registers and test_mode_applied are kept out of the scan
+    // chains, so a scan load cannot set them.
+    logic [2:0] reset_held;
+
+    always_ff @(posedge clk) begin
+        if (rst_n || scan_en) begin
+            reset_held <= 3'b000;
+        end else begin
+            reset_held <= {reset_held[1:0], 1'b1};
+        end
+    end
+
     // Apply test_mode to the macros only while the units are in reset.
     // Writes of offset beats taken just before rst_n fell are still on their way to the macros in
-    // the first cycles of reset, and when test mode ends the units hold scan data until their reset
-    // clears it. This register is kept out of the scan chains, so it holds its value through shift
-    // and capture.
+    // the first cycles of reset. After scan test the reset registers hold pattern data for three
+    // edges, so the change waits for the edge count rather than for a unit's reset register.
     always_ff @(posedge clk) begin
-        if (reset_frontend) begin
+        if (reset_held[2]) begin
             test_mode_applied <= test_mode;
         end
     end

@@ -303,6 +303,7 @@ proc source_port {net} {
 
 set plain 0
 set kept 0
+set kept_by_pattern [dict map {pattern count} $non_scan_registers {expr 0}]
 set scan_flops 0
 set loose 0
 set gates 0
@@ -311,9 +312,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|ASYNC|DHL|DLL)} $master]} {
     set listed 0
-    foreach pattern $non_scan_registers {
+    foreach pattern [dict keys $non_scan_registers] {
       if {[string match $pattern [$inst getName]]} {
         set listed 1
+        dict incr kept_by_pattern $pattern
       }
     }
     if {$listed} {
@@ -334,8 +336,14 @@ foreach inst [$block getInsts] {
   }
 }
 check "every register a scan flop" [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan, $plain plain"
-check "each listed non-scan register found" [expr {$kept == [llength $non_scan_registers]}] \
-  "$kept of [llength $non_scan_registers]"
+set counts_match 1
+dict for {pattern count} $non_scan_registers {
+  if {[dict get $kept_by_pattern $pattern] != $count} {
+    set counts_match 0
+  }
+}
+check "each listed non-scan register found" $counts_match \
+  "found {$kept_by_pattern}, listed {[string trim $non_scan_registers]}"
 check "every scan enable on scan_en" [expr {$loose == 0}] "$loose elsewhere"
 check "every clock gate test input on scan_en" [expr {$loose_gates == 0}] "$gates gates, $loose_gates elsewhere"
 

@@ -88,7 +88,7 @@ proc macro_insts {} {
 
 # Tell whether an instance is one of the registers kept out of scan
 proc non_scan_register {name} {
-  foreach pattern $::non_scan_registers {
+  foreach pattern [dict keys $::non_scan_registers] {
     if {[string match $pattern $name]} {
       return 1
     }

@@ -51,9 +51,12 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops for SDFH"
 
-# Check that each non-scan register was found, once
-if {[llength $kept] != [llength $non_scan_registers]} {
-  error "non-scan registers found: [llength $kept] ($kept), listed: [llength $non_scan_registers] ($non_scan_registers)"
+# Check that each non-scan pattern found its listed number of flops
+dict for {pattern count} $non_scan_registers {
+  set found [llength [lsearch -all -glob $kept $pattern]]
+  if {$found != $count} {
+    error "non-scan pattern $pattern found $found flops ($kept), listed: $count"
+  }
 }
 puts "kept out of scan: $kept"
 

@@ -91,8 +91,9 @@ Open, and weaknesses:
 - An AXI error's latency to `stat_error` has no fixed bound in general traffic: a beat waits
   behind the bank arbiter as long as samples of its half issue. doc/interface.rst gives the
   exact latency for the first burst after idle and the rule that holds otherwise.
-- The test mode register (`u_clkctrl.test_mode_applied`) is kept out of the scan chains, so scan
-  test does not cover its own faults. The reset-entry tests hold `scan_en` at 0 in test mode and
+- The test mode register (`u_clkctrl.test_mode_applied`) and its reset edge count
+  (`u_clkctrl.reset_held`) are kept out of the scan chains, so scan test does not cover their own
+  faults. The reset-entry tests hold `scan_en` at 0 in test mode and
   do not shift.
 - The deck runs on 60 of the die's 297 windows a draw. On r39's database the default draw and seeds
   2 and 3 had 0 judged markers each and covered 129 windows together (43.4%), so 168 windows were
