@@ -22,6 +22,7 @@ WAIT_REGIONS = 0x9
 CHECK_ERROR = 0xA
 RESET = 0xB
 IDLE = 0xC
+SCAN_TEST = 0xD
 
 REGION_CYCLES = 6272
 QUARTER_PERIOD = 4 * REGION_CYCLES
@@ -619,6 +620,35 @@ def build_mbist_reset(case):
     case.notes.append("resets with the handshake outputs high, busy and idle")
 
 
+def build_scan_exit(case):
+    """Offsets written before a scan test and a region that reads them after it. Only the scan
+    exit testbench plays this case. It runs the scan test at the SCAN_TEST command, which the
+    bench's source does not know."""
+    rng = case.rng
+    slot = 6
+    small = map_config(rng, 32, 32, 1, scale=1, shift=9)
+    descriptor = m.Descriptor(16 * 7, 16 * 7, 40, 40, slot, 1)
+
+    # Pick offsets whose every word changes its own pooled beat against an all-zero or all-one
+    # word, the two words that a BIST write leaves
+    for _ in range(100):
+        offsets = random_offsets(rng, 12000)
+        words = m.offsets_to_words(offsets)
+        if all(every_word_shows(descriptor, small, [fill] * m.WORDS_PER_SLOT, words)
+               for fill in (0, m.MASK64)):
+            break
+    else:
+        raise RuntimeError("no offsets that change every pooled beat found")
+    case.offsets(slot, offsets)
+
+    # Scan test, whose exit reset clears the configuration sets but not the offsets
+    case.command(SCAN_TEST)
+    case.frontend.reset()
+    case.config(1, small)
+    case.region(descriptor)
+    case.notes.append("offsets for slot 6 kept through a scan test")
+
+
 def build_mix(case):
     rng = case.rng
     configs = [None, None]
@@ -684,6 +714,7 @@ RUNS = {
     "mbist_stuck": (build_mbist, 110),
     "mbist_reset": (build_mbist_reset, 111),
     "mix": (build_mix, 112),
+    "scan_exit": (build_scan_exit, 113),
 }
 
 
