@@ -211,7 +211,7 @@ ci-flow: synth floorplan scan pdn ir place stitch check
 SIGNOFF_CONFIG = signoff/sennar_drp.toml
 SIGNOFF_THREADS ?= 6
 
-.PHONY: model-check function reset-x check-cells early ci
+.PHONY: model-check function reset-x scan-exit check-cells early ci
 
 model-check:
 	$(PYTHON) model/test_drp_model.py
@@ -226,6 +226,10 @@ function:
 reset-x: synth
 	scripts/reset_x/run.sh $(FLOW_DIR)/1_synth.v
 
+# Scan test exit simulation of the RTL, with a post-scan state loaded into the reset and BIST registers
+scan-exit:
+	scripts/scan_exit/run.sh
+
 # Constraints and taps of the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb --out build/signoff/early -j $(SIGNOFF_THREADS)
@@ -235,9 +239,9 @@ check-cells: place
 	DATABASE=$(FLOW_DIR)/5_place.odb $(OPENROAD) scripts/check_cells.tcl
 
 # Everything that CI runs
-# The function checks run beside the flow, which takes longer.
+# The function checks and the scan exit simulation run beside the flow, which takes longer.
 ci: model-check
-	$(MAKE) --no-print-directory -j 2 function ci-flow
+	$(MAKE) --no-print-directory -j 3 function ci-flow scan-exit
 	$(MAKE) --no-print-directory reset-x check-cells early
 
 # Whole flow to GDS and the hand-off views
