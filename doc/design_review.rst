@@ -322,3 +322,34 @@ first cycle of `rst_n` low. They changed the RTL, so the layout was built again 
      - The `mbist_reset` run: 18 offset packets ending 0, 1 or 2 cycles before the fall, with
        `test_mode` or `mbist_mode` raised in R, R + 1 or R + 2, and a region pooled from the slot
        after a reset back into func mode.
+
+Fault found in release 1.4 at the exit from scan test
+-----------------------------------------------------
+
+One fault at the exit from scan test was shown in a directed RTL simulation after release 1.4, with
+cycle R the first cycle of `rst_n` low. It changed the RTL and the scan settings, so the layout was
+built again (release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 24
+     - The last shift leaves `reset_frontend` at 1, `reset_mbist` at 0 and the BIST controller in
+       its write phase at address 150. Scan test is left in R with `test_mode` = 0: the test mode
+       register takes the 0 at the first edge, because it loaded whenever `reset_frontend` was 1,
+       and the edge that ends R + 1 writes all ones into word 150 of the offset store and of every
+       tile bank. The slot's offsets change with nothing shown at the ports.
+     - medium
+     - The test mode register takes the pin only from the fourth edge in a row that samples
+       `rst_n` low with `scan_en` low, counted by three flops that are kept out of the scan chains
+       like the register itself, so no scan load can advance it.
+     - `make scan-exit` (in CI): three cases load a post-scan state into the reset and BIST
+       registers, leave scan test and check every macro idle to R + 3, the slot's words in the
+       offset store and the pooled region against the model. Cases 1 and 3 (`rst_n` low through
+       the last shift) fail on the 1.4 RTL, and all three pass on the 1.5 RTL.
