@@ -279,6 +279,11 @@ gates, and its hold is repaired and signed off in the shift mode like any other.
        so the offsets written before the scan test are kept. `test_mode` is applied only by a
        reset with `scan_en` = 0.
 
+Every output comes straight from a register, so during shift and capture, and up to the fourth
+edge of the reset that leaves scan test, the outputs follow scan data. This includes
+`m_axi_aresetn` and the valid and ready outputs of the three streams. Keep the fabric port and the
+neighbouring blocks in their own test mode or reset until then.
+
 Change `scan_en` at least one shift period before the next rising edge of `clk`. Every sign-off
 mode holds `scan_en` constant, and only the flow's repair constraints time its paths, at ten core
 cycles. No mode times the capture cycle itself. The functional paths that it uses are timed in
