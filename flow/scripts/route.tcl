@@ -82,9 +82,29 @@ report_global_slack balanced
 # at 99% of the endpoints under 30 ps (SI pins 6.0 ps, register D pins 7.5 ps, SRAM pins 11.6 ps), against the
 # 20 ps margin that r14 set for all (runs/r22_hold_breakdown.rst). The hold margin is 8 ps, and the ECO stage
 # mends the tail, the SRAM pins' included, on the extracted wires.
+set spare_registers {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend spare_registers $inst [$inst getMaster]
+  }
+}
 repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -setup_margin 20 -max_passes 200
 repair_hold -hold_margin 8
+
+# Put the spare registers back to their own cells
+# They can't be dont_touch while the tree is built, so the repairs may resize them in place, and a fixed spare
+# grown by one site overlaps its neighbour in the group. In r42 spare_12_sdfh_2 went from SDFHx1 (L) to SDFHx2
+# (R) here, and the ECO's placement check stopped on the overlap. Their nets are left to the ECO's rounds.
+set restored 0
+foreach {inst master} $spare_registers {
+  if {[$inst getMaster] ne $master} {
+    puts "global route: [$inst getName] put back from [[$inst getMaster] getName] to [$master getName]"
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+    incr restored
+  }
+}
+puts "global route: $restored spare registers put back"
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
