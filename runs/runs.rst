@@ -369,6 +369,25 @@ routed have no overflow or DRC figure.
      - router 0; clock skew 41.8 ps, insertion 462.2 ps at SS
      -
      - r39_release_1_4
+   * - release 1.5 run; clean clone of 54da0bd, 8 threads (r42)
+     - stopped in the ECO stage on its placement check: a spare register resized over its neighbour
+     - +16.5 (routed, flow SDC)
+     - 0
+     - -6.8 (routed, flow SDC)
+     - 0
+     - router 0; clock skew 41.7 ps, insertion 419.2 ps at SS on the routed extraction
+     -
+     - r42_release_1_5
+   * - trial of the routing stage on r42's tree: the tree stage's delay cells taken out and the bare
+       tree balanced once on the first global route (r43)
+     - detailed route and its extraction; ECO not run
+     - +15.8 (routed, flow SDC)
+     - 0
+     - -2.3 (routed, flow SDC)
+     - 0
+     - router 0; clock skew 58.8 ps, insertion 404.2 ps at SS, port registers 34.9 ps from the mean
+     -
+     - r42_release_1_5
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -384,4 +403,5 @@ timing in both directions), r26_delay_cells (the tree's delay cells ahead of the
 clock-tree trials), r27_eco_reroute (DRT-1231 in the repair rounds and a full detailed route), r33_clock_findings (the
 latest clock pins and the delay cells of the second balancing on release 1.2), r36_metal_eco (the
 metal-only stage of release 1.3, its trials and the 1.2 rebuild), r36_release_1_3 (the release
-1.3 runs), r39_release_1_4 (the release 1.4 runs, the clock tree's misses and the trial r41).
+1.3 runs), r39_release_1_4 (the release 1.4 runs, the clock tree's misses and the trial r41), r42_release_1_5 (the
+release 1.5 run, the spare register resized by the route's repairs, and the trial r43).
