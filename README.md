@@ -93,13 +93,19 @@ Open, and weaknesses:
   exact latency for the first burst after idle and the rule that holds otherwise.
 - The test mode register (`u_clkctrl.test_mode_applied`) and its reset edge count
   (`u_clkctrl.reset_held`) are kept out of the scan chains, so scan test does not cover their own
-  faults. The reset-entry tests hold `scan_en` at 0 in test mode and
-  do not shift.
+  faults. The reset-entry tests hold `scan_en` at 0 in test mode and do not shift. The scan exit
+  simulation (`make scan-exit`) runs on the RTL, which has no chains, so it loads one post-scan
+  state into the reset and BIST registers by hierarchical deposits, leaves scan test with
+  `test_mode` falling in the first cycle of a 6-cycle reset, and covers only that state.
+- During shift and capture, and up to the fourth edge of the reset that leaves scan test, every
+  output follows scan data, `m_axi_aresetn` and the stream handshakes included (integration notes,
+  Scan test).
 - The deck runs on 60 of the die's 297 windows a draw. On r39's database the default draw and seeds
   2 and 3 had 0 judged markers each and covered 129 windows together (43.4%), so 168 windows were
   not drawn.
-- The spare registers can't be dont_touch, since that stops the tree builder, so their size rests on
-  the slack of their scan hops and on `make spare-check`, which fails on any other master.
+- The spare registers can't be dont_touch, since that stops the tree builder. The routing stage
+  puts back any that its repairs resized (one in r42), and `make spare-check` fails on any other
+  master.
 - DRT-1231 (a pin without access point) stopped an incremental detailed route of the ECO route's
   result on the SE pin of a register that nothing touched (r25, r29 round 1). Its cause is not
   known. The round is then run again with every signal net routed from its guide, which routed
@@ -142,7 +148,8 @@ make ci
 This runs `signoff run signoff/sennar_drp.toml --only lock,design,bench,coverage,mutants`, the
 model's own checks and a regeneration of the bench cases, synthesis and the flow through placement
 and scan stitching, the floorplan, pin and chain check, the Vt and gated-flop check, the
-four-state reset simulation, and `signoff run --early` on the placed database. `.ci/run` calls
+scan exit simulation of the RTL, the four-state reset simulation, and `signoff run --early` on the
+placed database. `.ci/run` calls
 it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs
@@ -163,9 +170,9 @@ their hashes. `make handoff` builds the hand-off folder, `make maps` the bank-ro
 (exit 2) on 8 threads from a clean clone of 487facb with an empty build folder, beside a second
 such run and, for its last 50 minutes, a trial of the routing stage (routing 49 min, the ECO stage
 with its route and repair rounds 63 min). It runs outside CI. `make port-paths` writes the table
-of port paths by interface. `.ci/run` took 26 min 43 s (8 threads, the default) on a clean clone
-of commit 711cbe5 with an empty home folder, while two sign-off DRC draws used 6 threads for its
-first 10 minutes. The commits after it change documents and run records only.
+of port paths by interface. `.ci/run` took 31 min 10 s (8 threads, the default) on a clean clone
+of commit 6d2b770 with an empty home folder, beside the routing stages of r42 and of the trial r43.
+The later commits change the routing stage, which CI does not run, documents and run records.
 
 ## Layout of the repository
 
