@@ -84,3 +84,59 @@ On its routed extraction the trial read insertion 345.5 to 404.2 ps, skew 58.8 p
 registers 34.9 ps from the mean at SS (28.3 ps at FF), against 41.7, 14.5 and 12.3 ps for r42's own
 three passes on the same tree. The 55.8 ps left on the estimate after the one pass was not traced
 to its branches. The change was not taken into the flow.
+
+Resumed run at bfa5ede
+----------------------
+
+`make signoff THREADS=8 SIGNOFF_THREADS=14` in the same clone at bfa5ede started at 02:48 UTC and
+kept every stage up to the clock tree. The routing stage put the spare register back and routed as
+before:
+
+.. code-block:: text
+
+   global route: spare_12_sdfh_2 put back from SDFHx2_ASAP7_75t_R to SDFHx1_ASAP7_75t_L
+   global route: 1 spare registers put back
+   global route: repaired, setup WNS 6.2 ps TNS 0.0 ps, hold WNS -0.1 ps TNS -0.1 ps
+   routed: 0 DRC violations, 0 antenna nets, setup WNS 17.8 ps TNS 0.0 ps, hold WNS -6.7 ps TNS -6.7 ps
+   eco: 65 cells swapped to SLVT, 88 hold buffers added, 6 clock leaves split
+   eco route: round 0 has 3 slew and capacitance violators, hold WNS -9.2 ps, setup WNS 1.4 ps at SS
+   eco route: round 1 has 0 slew and capacitance violators, hold WNS 7.7 ps, setup WNS 21.1 ps at SS
+   gds: 133923 cell instances in sennar_drp, 133923 in the DEF
+
+Stage times: routing 3,131 s, ECO 205 s and its route and repair rounds 4,365 s. The final
+database's hashes are these, from a run that was resumed and is therefore not a release record:
+
+.. code-block:: text
+
+   1d31e729416170ef4e5d12cf1b6d32c000af3454f2d96e6e1cd4325b9daf5c57  final.def
+   85162eebbcff063a5fbc62f23f6de7811373a81510ec273ed3dc9a04b9862a0d  final.gds
+
+Sign-off had not started its checks, and `make signoff` had not reached the project's scripts,
+when these records were written. Some of the scripts were run by hand on the final database and
+its hand-off SPEF while the views were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - `scripts/clock_report.tcl`, SS
+     - MISS: skew 55.2 ps (50 ps), clock pin slew 117.3 ps at `u_fill.beat_data[13]` (60 ps);
+       insertion 377.1 to 432.3 ps (450 ps), port registers within 14.2 ps of the mean
+   * - `scripts/clock_report.tcl`, TT
+     - MISS: clock pin slew 113.1 ps (57 ps); skew 43.3 ps, port registers within 11.4 ps
+   * - `scripts/clock_report.tcl`, FF
+     - MISS: clock pin slew 111.6 ps (57 ps); skew 42.5 ps, port registers within 11.3 ps
+   * - `scripts/count_instances.tcl`
+     - every instance classed, 57,227 without fill, decap, taps and endcaps (13 of them SRAMs),
+       1,181 hold buffers
+   * - `scripts/check_spares.tcl`
+     - 28 complete groups, every register within 25 um of one (worst 22.9 um)
+   * - `scripts/check_cells.tcl`
+     - SLVT 7,066 of 57,214 instances (12.4%), gated flops 6,641 of 7,181 (92.5%)
+
+The clock pin slew was already 116.5 ps at SS on the routed extraction of the first attempt, on
+`u_fill.beat_data[63]`, and the ECO's leaf splits did not mend it. Its leaf and wires were not
+traced. Sign-off's own limit on clock pin slew is 60 ps at TT, so its `clocks` check can be
+expected to fail on this database, although it has not run. The skew read 41.7 ps on the routed
+extraction before the ECO and 55.2 ps on the final one, and the change was not traced.

@@ -378,6 +378,15 @@ routed have no overflow or DRC figure.
      - router 0; clock skew 41.7 ps, insertion 419.2 ps at SS on the routed extraction
      -
      - r42_release_1_5
+   * - r42 resumed in its clone at bfa5ede, 8 threads, stages to the clock tree kept
+     - GDS and hand-off views; sign-off and most project scripts not run
+     - +21.1 (ECO route, flow SDC)
+     - 0
+     - +7.7 (ECO route, flow SDC)
+     - 0
+     - router 0; clock skew 55.2 ps, insertion 432.3 ps, clock pin slew 117.3 ps at SS (final)
+     -
+     - r42_release_1_5
    * - trial of the routing stage on r42's tree: the tree stage's delay cells taken out and the bare
        tree balanced once on the first global route (r43)
      - detailed route and its extraction; ECO not run
