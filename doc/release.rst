@@ -800,3 +800,37 @@ Known weaknesses of 1.4
    * - straddling-load power below full load, SRAM views typical-only, spare register size,
        DRT-1231 cause unknown, the deck's windows
      - as in 1.2
+
+Release 1.5
+===========
+
+Release 1.5 mends a fault of the 1.4 RTL at the exit from scan test (doc/design_review.rst,
+finding 24) and is laid out anew from that RTL.
+
+* `u_clkctrl.test_mode_applied` takes `test_mode` on the fourth and every later edge in a row
+  that samples `rst_n` low with `scan_en` low. Three flops (`u_clkctrl.reset_held`) count those
+  edges, and they are kept out of the scan chains like the register itself, so a scan load sets
+  none of them. After scan test the macros then stay disabled until the units' reset has cleared
+  the scan data, whatever the last shift leaves in the reset registers. From func mode the register
+  loads at the same edge as in 1.4.
+* `non_scan_registers` in flow/settings.tcl gives each pattern with the number of flops that it must
+  match, and the scan swap and the floorplan check fail on any other count.
+* The routing stage puts back any spare register that its repairs resized, since a fixed spare
+  grown in place overlaps its neighbour (runs/r42_release_1_5.rst).
+* `make scan-exit`, in CI, leaves scan test from a post-scan state loaded into the reset and BIST
+  registers of the RTL, in three cases, and checks that no macro is enabled up to R + 3, the offset
+  words written before the scan test and the pooled region.
+
+Status
+------
+
+Release 1.5 is laid out but not signed off. The release run r42, `make signoff` at 8 threads in a
+clean clone of 54da0bd, stopped in the ECO stage on a spare register that the routing stage's
+repairs had resized over its neighbour. It was resumed in its clone at bfa5ede, which mends that,
+and it built the ECO-repaired database, the GDS (`final.def` 1d31e729..., `final.gds` 85162eeb...)
+and the hand-off views. Sign-off and most of the project's scripts had not run on it when these
+notes were written. On its final database the clock report misses skew (55.2 ps at SS) and clock
+pin slew (117.3 ps at SS, 113.1 ps at TT on `u_fill.beat_data[13]`), which signoff/pending lists,
+and meets insertion (432.3 ps) and the port registers (at most 14.2 ps from the mean). The pin slew
+exceeds sign-off's 60 ps at TT too. No clean run of one commit to its end has been made, so 1.5 has
+no release hashes yet (runs/r42_release_1_5.rst).

@@ -9,30 +9,26 @@ copies.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-**Status: release 1.4 is built and checked, but not signed off in full.** On r39's database
-(`make signoff` at 8 threads in a clean clone of 487facb)
-`signoff run signoff/sennar_drp.toml --release` gives `SIGNOFF PASS sennar_drp: 29 passed` with the
-bench and macro models of 8b85572, and the project's scripts of 711cbe5 pass but for the clock
-report (r39's own run at 487facb failed `gatesim` and three scripts, below). The clock report
-misses three targets of the project's own, skew and insertion at SS and the port registers' spread
-at FF, which stand in signoff/pending. Releases 1.2 (b8a411c),
-1.1 (eb4bb81) and 1.0 (b984136) were signed off. Release 1.3, the status-clear packet as a
-metal-only change of 1.2, was built and checked but never signed off, and 1.4 does not contain it.
+**Status: release 1.5 is laid out but not signed off.** Its RTL and flow are at bfa5ede. The
+release run r42 (`make signoff` at 8 threads, a clean clone of 54da0bd resumed at bfa5ede after its
+first attempt stopped in the ECO stage) has built the routed and ECO-repaired database, the GDS and
+the hand-off views, but its sign-off and the project's scripts on that database had not finished
+when these records were written (runs/r42_release_1_5.rst). On its final database the project's
+clock report misses skew (55.2 ps at SS, 50 ps) and clock pin slew (117.3 ps at SS and 113.1 ps at
+TT on `u_fill.beat_data[13]`, against 60 and 57 ps, and above sign-off's 60 ps at TT), and meets
+insertion (432.3 ps) and the port registers (14.2 ps). The table below therefore still gives
+release 1.4's figures, from r39's database and its sign-off at 8b85572 unless a row names another
+run, and the picture is r39's layout. signoff/pending holds r42's two clock misses. Releases 1.2 (b8a411c), 1.1 (eb4bb81) and 1.0
+(b984136) were signed off. Release 1.3, the status-clear packet as a metal-only change of 1.2, was
+built and checked but never signed off, and 1.4 and 1.5 do not contain it.
 
-Release 1.4 (doc/release.rst) is the release 1.2 RTL with the mend of two faults at the entry
-into reset, laid out anew. The pin slices of the four handshakes clear one edge ahead of their
-units, so `rgn_ready`, `pool_valid`, `m_axi_arvalid` and `m_axi_rready` are low from the first
-cycle of the units' reset, and `test_mode` and `mbist_mode` act on the SRAMs only once the units
-are in reset, so offset writes still under way when `rst_n` falls are kept (doc/design_review.rst,
-findings 22 and 23). The status-clear patches, the metal-only stage and their scripts stay in the
-repository outside the build and CI, and they run at commit d791698.
-
-r39 at 487facb ended with `SIGNOFF FAIL sennar_drp: 27 passed; failed: gatesim`. The idle run's
-check of the macro models counted SRAM enables from time 0, and with the mend the bench's test mode
-no longer holds the SRAMs disabled before the first reset has reached the units. Commit 8b85572
-starts that check at the ninth clock edge and changes nothing that the layout reads. The figures
-below come from r39's database and its sign-off at 8b85572 unless a row names another run, and the
-picture is r39's layout.
+Release 1.5 (doc/release.rst) mends a fault at the exit from scan test. The test mode register
+that keeps the SRAMs disabled in test mode now takes `test_mode` only from the fourth edge in a
+row that samples `rst_n` low with `scan_en` low, counted by three flops outside the scan chains,
+so no scan load can let the BIST controller or a unit write an SRAM before the reset has reached
+the units (doc/design_review.rst, finding 24). Release 1.4 before it mended two faults at the entry
+into reset (findings 22 and 23). The status-clear patches, the metal-only stage and their scripts
+stay in the repository outside the build and CI, and they run at commit d791698.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,29 +61,29 @@ stream and the hand-off folder (`make handoff`, r17). Release 1.0 was signed off
 database, 1.1 on r31's and 1.2 on r33's (doc/release.rst lists what each added). For release 1.4
 these have landed: the mend of the reset entry in the RTL, the bench checks of both faults, the
 register kept out of scan with its check in the scan swap and the floorplan check, and the new
-layout r39 with its second run r40. `make port-paths` reports the worst setup and hold path of
+layout r39 with its second run r40. For release 1.5 these have landed: the reset edge count
+outside the scan chains, the per-pattern counts of the non-scan list with their checks, the scan
+exit simulation in CI (cases 1 and 3 fail on the 1.4 RTL, all pass on 1.5), the routing stage's
+restore of resized spare registers, and the layout r42 to GDS. `make port-paths` reports the worst setup and hold path of
 each interface at SS and FF, and `make ir-maps` and `make maps` draw the drop maps and the
 bank-row pictures in runs/.
 
 Open, and weaknesses:
 
-- Release 1.4 is not signed off in full. The clock report misses three of the project's own
-  targets (signoff/pending): skew 62.0 ps at SS (50 ps), insertion 485.1 ps at SS (450 ps) and the
-  port registers 27.8 ps from the mean at FF (25 ps). The routing stage balances the tree three
-  times on its global routes, and the incremental routes after the first pass read the tile
-  buffer's branch 36 and 92 ps earlier with no change on its path, so the later passes delayed the
-  latest branch further (runs/r39_release_1_4.rst). The trial r41, one pass on the first global
-  route from r39's tree, read skew 41.8 ps, insertion 462.2 ps and port registers 21.6 ps at SS on
-  its routed database. Its ECO stage and sign-off were not run, and the change is not in this
-  release's flow. Insertion would still miss by 12 ps, behind a top-level clock net with 40 ps of
-  wire delay towards the tile buffer.
-- No single `make signoff` of the head commit has run. r39 and r40 ran at 487facb and ended with
-  exit 2 on `gatesim` (the macro models' idle check, mended at 8b85572), the instance count (an ECO
-  hold buffer without a class) and the power script's parasitic share (spare gate outputs without
-  a load, both mended at 711cbe5), besides the clock report. Sign-off and those scripts were run
-  again on r39's database at the later commits, which change no input of the layout.
-- Setup at SS is +18.8 ps and hold at FF +8.0 ps. The worst setup path is launched from the late
-  tile buffer branch (skew -68.8 ps on the path).
+- Release 1.5 is not signed off. Its release run r42 stopped in the ECO stage on a spare register
+  resized by the routing stage's repairs (mended at bfa5ede) and was resumed in its clone, so it is
+  not a clean run of one commit. Sign-off, the four-state reset and scan shift simulations, the
+  power script and the floorplan check of the final database have not run on it. Its clock report
+  misses skew (55.2 ps at SS) and clock pin slew (117.3 ps at SS on `u_fill.beat_data[13]`, already
+  116.5 ps on the routed extraction), whose leaf was not traced. The trial r43 of balancing the
+  bare tree once at global route read more skew than the present three passes (58.8 against
+  41.7 ps on the same tree) and was not taken.
+- Release 1.4 (r39) missed the clock report's skew (62.0 ps), insertion (485.1 ps) and port
+  registers (27.8 ps at FF), because the second and third balancing passes read the tile buffer's
+  branch early on incremental global routes (runs/r39_release_1_4.rst). r42's routing stage read
+  no such shift (411.1 to 411.2 ps over its three passes).
+- Setup at SS is +18.8 ps and hold at FF +8.0 ps on r39. The worst setup path is launched from the
+  late tile buffer branch (skew -68.8 ps on the path).
 - An AXI error's latency to `stat_error` has no fixed bound in general traffic: a beat waits
   behind the bank arbiter as long as samples of its half issue. doc/interface.rst gives the
   exact latency for the first burst after idle and the rule that holds otherwise.
