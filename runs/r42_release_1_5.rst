@@ -136,7 +136,11 @@ its hand-off SPEF while the views were written:
      - SLVT 7,066 of 57,214 instances (12.4%), gated flops 6,641 of 7,181 (92.5%)
 
 The clock pin slew was already 116.5 ps at SS on the routed extraction of the first attempt, on
-`u_fill.beat_data[63]`, and the ECO's leaf splits did not mend it. Its leaf and wires were not
+`u_fill.beat_data[63]`, and the ECO's leaf splits did not mend it. In the final database
+`u_fill.beat_data[13]` hangs on the leaf `clknet_4_8__leaf__48912_`, whose BUFx12 stands at
+(182.9, 41.9) um and drives `beat_data[11]` and `[13]` at x = 139 um, 44 um to the west, and
+`beat_data[79]` 22 um to the north. The ECO split that leaf and moved 3 of its 6 sinks to a copy,
+which left these three on the original buffer. Why the split kept the far sinks on it was not
 traced. Sign-off's own limit on clock pin slew is 60 ps at TT, so its `clocks` check can be
 expected to fail on this database, although it has not run. The skew read 41.7 ps on the routed
 extraction before the ECO and 55.2 ps on the final one, and the change was not traced.
