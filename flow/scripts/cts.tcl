@@ -233,6 +233,57 @@ foreach inst $coarse_gates {
   }
 }
 
+# Move each far-reaching leaf buffer to the centre of its sinks
+# The builder leaves the leaf buffers of a gated branch near the points of its own tree, not among their sinks.
+# In r42 clkbuf_4_8__f__48912_ stood 44 um east and 20 um south of five of its six fill registers (72 um to the
+# farthest), which gave them a 116.5 ps clock edge at SS on the routed extraction and, after the ECO split the
+# leaf by distance rank, left the two far sinks 13 ps later than the rest of the tree (skew 55.2 ps). A leaf
+# buffer drives many pins and its input one, so a leaf whose farthest sink is over 30 um away goes to the centre
+# of its sinks' box when that brings the farthest sink at least 10 um nearer; the wire then runs on the net above.
+set leaf_limit [expr {30 * $units}]
+set leaf_gain [expr {10 * $units}]
+set leaves_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
+  if {[[$driver getMaster] getName] ni $clock_buffers} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set points {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $register_cells [[$inst getMaster] getName]]} {
+      incr registers
+    }
+    lappend points [$inst getLocation]
+  }
+  if {!$registers} continue
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  set far_before 0
+  set far_after 0
+  foreach point $points {
+    lassign $point x y
+    set far_before [expr {max($far_before, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set far_after [expr {max($far_after, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if {$far_before <= $leaf_limit || $far_after > $far_before - $leaf_gain} continue
+  $driver setLocation $centre_x $centre_y
+  $driver setPlacementStatus PLACED
+  incr leaves_moved
+  puts [format "clock tree: leaf %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, farthest of %d sinks %.1f um,\
+    was %.1f um" [$driver getName] [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
+    [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] [llength $points] \
+    [expr {$far_after / double($units)}] [expr {$far_before / double($units)}]]
+}
+puts "clock tree: $leaves_moved leaf buffers moved to the centre of their sinks"
+detailed_placement
+
 # Read the constraints again on the built tree
 # The port budgets then count from the registers' mean clock arrival.
 estimate_parasitics -placement
