@@ -233,55 +233,112 @@ foreach inst $coarse_gates {
   }
 }
 
-# Move each far-reaching leaf buffer to the centre of its sinks
+# Put each far-reaching leaf buffer among its sinks
 # The builder leaves the leaf buffers of a gated branch near the points of its own tree, not among their sinks.
 # In r42 clkbuf_4_8__f__48912_ stood 44 um east and 20 um south of five of its six fill registers (72 um to the
 # farthest), which gave them a 116.5 ps clock edge at SS on the routed extraction and, after the ECO split the
 # leaf by distance rank, left the two far sinks 13 ps later than the rest of the tree (skew 55.2 ps). A leaf
-# buffer drives many pins and its input one, so a leaf whose farthest sink is over 30 um away goes to the centre
-# of its sinks' box when that brings the farthest sink at least 10 um nearer; the wire then runs on the net above.
+# buffer drives many pins and its input one, so a leaf whose farthest sink is over 30 um away is handled here.
+# Its sinks are first cut into groups wherever two neighbours in x lie more than 15 um apart, since the bank row
+# leaves channels of about 16 um between macros of 16.7 um: moved to the box centre of five fill registers in
+# one channel and one in the next, the buffer of that leaf was legalized into the first channel, and the wire
+# to the sixth, down round the macro and back up, made it 44 ps later than the other five on the global routes
+# (trial r44). The largest group keeps the buffer and every other group gets a copy of it, fed from the same net.
+# Each buffer then goes to the centre of its group's box when that brings its farthest sink 10 um nearer.
 set leaf_limit [expr {30 * $units}]
 set leaf_gain [expr {10 * $units}]
+set group_gap [expr {15 * $units}]
 set leaves_moved 0
+set leaves_split 0
+set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set output [$net getFirstOutput]
   if {$output eq "NULL"} continue
   set driver [$output getInst]
   if {[[$driver getMaster] getName] ni $clock_buffers} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set points {}
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $register_cells [[$inst getMaster] getName]]} {
+    if {![$iterm isOutputSignal] && [dict exists $register_cells [[[$iterm getInst] getMaster] getName]]} {
       incr registers
     }
-    lappend points [$inst getLocation]
   }
-  if {!$registers} continue
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-  set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-  set far_before 0
-  set far_after 0
-  foreach point $points {
-    lassign $point x y
-    set far_before [expr {max($far_before, abs($x - $driver_x) + abs($y - $driver_y))}]
-    set far_after [expr {max($far_after, abs($x - $centre_x) + abs($y - $centre_y))}]
+  if {$registers} {
+    lappend leaf_nets $net
   }
-  if {$far_before <= $leaf_limit || $far_after > $far_before - $leaf_gain} continue
-  $driver setLocation $centre_x $centre_y
-  $driver setPlacementStatus PLACED
-  incr leaves_moved
-  puts [format "clock tree: leaf %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, farthest of %d sinks %.1f um,\
-    was %.1f um" [$driver getName] [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}] \
-    [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] [llength $points] \
-    [expr {$far_after / double($units)}] [expr {$far_before / double($units)}]]
 }
-puts "clock tree: $leaves_moved leaf buffers moved to the centre of their sinks"
+proc farthest_sink {sinks x y} {
+  set far 0
+  foreach sink $sinks {
+    lassign $sink iterm sink_x sink_y
+    set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  return $far
+}
+foreach net $leaf_nets {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  if {[farthest_sink $sinks $driver_x $driver_y] <= $leaf_limit} continue
+
+  # Groups by gaps in x, the largest first
+  set groups {}
+  set group {}
+  set last_x ""
+  foreach sink [lsort -integer -index 1 $sinks] {
+    if {$last_x ne "" && [lindex $sink 1] - $last_x > $group_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+    set last_x [lindex $sink 1]
+  }
+  lappend groups $group
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+
+  set source [[$driver findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    set xs [lsort -integer [lmap sink $group {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $group {lindex $sink 2}]]
+    set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    if {$index == 0} {
+      set buffer $driver
+      set far_before [farthest_sink $group $driver_x $driver_y]
+      set far_after [farthest_sink $group $centre_x $centre_y]
+      if {$far_after > $far_before - $leaf_gain} {
+        incr index
+        continue
+      }
+      incr leaves_moved
+    } else {
+      set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part$index]
+      set part [odb::dbNet_create $block [$net getName]_part$index]
+      $part setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $part
+      foreach sink $group {
+        [lindex $sink 0] connect $part
+      }
+      set far_after [farthest_sink $group $centre_x $centre_y]
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: leaf %s at (%.1f, %.1f) um, %d of %d sinks, farthest %.1f um" [$buffer getName] \
+      [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] [llength $group] [llength $sinks] \
+      [expr {$far_after / double($units)}]]
+    incr index
+  }
+  if {[llength $groups] > 1} {
+    incr leaves_split
+  }
+}
+puts "clock tree: $leaves_moved leaf buffers moved to the centre of their sinks, $leaves_split leaves split by channel"
 detailed_placement
 
 # Read the constraints again on the built tree
