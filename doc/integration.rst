@@ -10,8 +10,9 @@ region stream, status and test pins on the west edge. The abstract blocks every 
 M9 over the whole block, as the stock abstract does. Route nothing over the block, and join its
 supplies only at its bump pads.
 
-Several figures below depend on the layout. They come from the release run of release 1.4, in the
-run record *Release 1.4 runs* (r39), on the 324.0 x 81.0 um die.
+Several figures below depend on the layout. They come from the signed-off layout of release 1.5,
+r46 in the run record *Release 1.5 runs: clock leaves among their sinks*, on the 324.0 x 81.0 um
+die.
 
 Clock
 -----
@@ -44,7 +45,7 @@ Drive `clk` at the period of each mode below. Every port is synchronous to the r
      - 938 ps
 
 The clock tree inside the block presents the following insertion delay from the `clk` pin to its
-registers and SRAM clock pins (r39, `scripts/clock_report.tcl`). The arrival of each pin is midway
+registers and SRAM clock pins (r46, `scripts/clock_report.tcl`). The arrival of each pin is midway
 between its early and late arrival.
 
 .. list-table::
@@ -58,28 +59,28 @@ between its early and late arrival.
      - port registers, farthest from the mean
    * - SS
      - 0.63 V, 100 C
-     - 454 ps
-     - 423 ps
-     - 485 ps
-     - 24.5 ps
+     - 391 ps
+     - 373 ps
+     - 416 ps
+     - 18.5 ps
    * - TT
      - 0.70 V, 25 C
-     - 350 ps
-     - 321 ps
-     - 377 ps
-     - 24.5 ps
+     - 299 ps
+     - 287 ps
+     - 326 ps
+     - 19.2 ps
    * - FF
      - 0.77 V, 0 C
-     - 293 ps
-     - 264 ps
-     - 321 ps
-     - 27.8 ps
+     - 251 ps
+     - 240 ps
+     - 283 ps
+     - 19.3 ps
 
 Balance the chip's tree as if the `clk` pin were a sink with the mean arrival as its insertion
 delay, so that the clock reaches `clk` that much earlier than the registers on the other side of
 the ports. The remaining offset of each port register is carried by the timing models. Sign-off
-holds the port registers within 5% of the period (46.9 ps) of the mean, and in r39 all 603 port
-registers lie within 27.8 ps of it.
+holds the port registers within 5% of the period (46.9 ps) of the mean, and in r46 all 607 port
+registers lie within 19.3 ps of it.
 
 Port budgets
 ------------
@@ -224,19 +225,19 @@ Below them the block has straps on M5 to M8 and rails on M1 and M2 of its own.
 The specification allows a static drop of 3% per rail at 1.25 times full-load power. Sign-off
 measures the block's drop at the workload's power with ideal supplies at the straps inside the
 pads, so any drop in the bumps, the package and the chip's grid adds to it. The block drew
-116.3 mW at TT on the workload (r39).
+116.5 mW at TT on the workload (r46).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop at the workload's power (r39)
+     - drop at the workload's power (r46)
      - drop at 1.25 times that power
      - left of the 3% for the chip
    * - VDD
-     - 2.24% (15.6 mV)
-     - 2.79% (19.6 mV)
-     - 0.21% (1.4 mV)
+     - 2.23% (15.6 mV)
+     - 2.79% (19.5 mV)
+     - 0.21% (1.5 mV)
    * - VSS
      - 1.91% (13.4 mV)
      - 2.39% (16.7 mV)
@@ -249,7 +250,7 @@ Scan test
 
 The flops are stitched after placement into 16 chains between `scan_in[i]` and `scan_out[i]`,
 and restitched once the clock tree is built so that neighbouring flops share a clock leaf where
-they can (6,317 of the 7,161 hops in r39). The 7,177 scan flops, the 84 spare registers included, give
+they can (6,301 of the 7,161 hops in r46). The 7,177 scan flops, the 84 spare registers included, give
 14 chains of 448 and 2 chains of 449 (chains 14 and 15). Each flop feeds its QN to the next flop's
 scan input, so a chain of 448 flops delivers the bit shifted in and a chain of 449 its complement. The
 clock-tree stage writes the order of every chain to its chain file (see the hand-off table). No
@@ -290,7 +291,7 @@ cycles. No mode times the capture cycle itself. The functional paths that it use
 func.
 
 A shift simulation of the final netlist loads three patterns through every chain and checks every
-flop and every output bit. It passed on the final netlist of r39.
+flop and every output bit. It passed on the final netlist of r46.
 
 Memory BIST
 -----------
@@ -324,7 +325,7 @@ results, so the ports show that some SRAM failed but not which.
 The testbench runs the BIST on good SRAMs (`mbist_fail` = 0) and with bit 5 of word 3 of the
 offset store forced to 1 (`mbist_fail` = 1), each finishing after the same number of cycles. It
 also cuts a BIST short with a reset of minimum length, runs it again in full and then runs
-regions. Sign-off runs these cases on the final netlist too, and they passed on r39's at 8b85572.
+regions. Sign-off runs these cases on the final netlist too, and they passed on r46's at bfc823b.
 
 Hand-off files
 --------------
@@ -342,29 +343,29 @@ netlist and parasitics, and must give the slacks of the source constraints.
      - latest build
    * - `sennar_drp.gds`
      - layout with fill and decap cells, streamed by `make gds`
-     - r39
+     - r46
    * - `sennar_drp.lef`
      - abstract with the signal pins on their edges, the supply pins on the M9 strap groups and
        every layer blocked over the block
-     - r39
+     - r46
    * - `sennar_drp.v`
      - netlist with the scan chains, without fill, decap and tap cells
-     - r39
+     - r46
    * - `sennar_drp.spef`
      - parasitics of the routed wires, extracted with the platform's one set of RC rules
-     - r39
+     - r46
    * - `sennar_drp_func.sdc`, `sennar_drp_shift.sdc`, `sennar_drp_mbist.sdc`
      - constraints of each mode with the clock propagated and the reference register of the port
        budgets written out
-     - r39
+     - r46
    * - `sennar_drp_ss.lib`, `sennar_drp_tt.lib`, `sennar_drp_ff.lib`
      - timing models at SS, TT and FF from the functional constraints, with the clock insertion
        in their arcs
-     - r39
+     - r46
    * - `build/flow/scan_chains.txt`
      - every chain's length, inversions and flops in order from `scan_in`, written by the
        clock-tree stage (`make cts`) and not copied into the hand-off folder
-     - r39
+     - r46
 
 Each timing model is written in a session of its own with only that corner's Liberty loaded,
 because with several corners loaded the faster models would take the slow clock-to-output delays
@@ -523,7 +524,7 @@ complete group. The placement stage plans to 23 um, because the legalizer and th
 move registers after the groups are placed. The reach, not a target share, sets how many groups the
 block gets, and the check holds their share of the instances between 0.8% and 1.5%.
 
-The table below gives the complete groups by region of the release database (r39), as
+The table below gives the complete groups by region of the release database (r46), as
 `make spare-check` prints them. A group belongs to the control unit that holds the most of the
 registers in its reach, when that is at least a quarter of them, and otherwise to the part of the
 floorplan that it lies in. Each group holds the 26 cells of the table above, so a region's count of
@@ -567,11 +568,11 @@ their numbers and their reach on the layout (`make spare-map`).
      - 3
    * - all
      - 28
-     - 728, 1.27% of the 57,107 instances
+     - 728, 1.27% of the 57,208 instances
      - 84
 
-Every register lies within 23.0 um of a complete group, the farthest being
-`u_packer.u_pool_slice.out_data[41]`.
+Every register lies within 22.9 um of a complete group, the farthest being
+`u_mbist.bist_address[3]` (r46).
 
 Repairs
 ~~~~~~~
@@ -649,7 +650,7 @@ The spare registers stand as follows towards the flow's and sign-off's checks.
      - standing
    * - scan chains
      - They are stitched at placement and restitched by clock leaf with every other flop, so the
-       chains grow by the spare registers (7,177 flops on 16 chains in r39).
+       chains grow by the spare registers (7,177 flops on 16 chains in r46).
    * - chain check (`make check`, `make check-final`)
      - Each spare register is a scan flop on exactly one chain, as the check requires of every
        SDFH.
@@ -658,11 +659,11 @@ The spare registers stand as follows towards the flow's and sign-off's checks.
        synthesized netlist. Then a spare register loads 0 every cycle and its QN reaches only the
        next flop's scan input, which is not selected, so it drives nothing that the comparison
        sees. Whether `equiv` and `rtl` take these registers without a change of the entry is
-       shown by the release runs: both passed in r33 and r39 with the entry unchanged.
+       shown by the release runs: both passed in r33, r39 and r46 with the entry unchanged.
    * - gated flop share (`scripts/check_cells.tcl`)
      - Each spare register counts as an ungated flop. The share was 6,641 of 7,092 (93.6%) in r31
        and must stay at 90% or above, which allows at most 286 ungated spare registers. With three
-       a group the share is 6,641 of 7,178 (92.5%) in r39, with the non-scan test mode register.
+       a group the share is 6,641 of 7,181 (92.5%) in r46, with the four non-scan registers.
    * - clock report (`make clock-report`)
      - The spare registers are clock pins of the ungated tree and count in its insertion, skew and
        pin slew like every other register.

@@ -817,6 +817,11 @@ finding 24) and is laid out anew from that RTL.
   match, and the scan swap and the floorplan check fail on any other count.
 * The routing stage puts back any spare register that its repairs resized, since a fixed spare
   grown in place overlaps its neighbour (runs/r42_release_1_5.rst).
+* The clock tree stage puts every leaf buffer that reaches over 30 um among its sinks: the sinks
+  are cut into groups at gaps of over 15 um in x, so that the groups in different bank channels
+  get buffers of their own, and each buffer goes to the centre of its group. In r42 the builder's
+  leaf buffers of the gated branches stood up to 72 um from their sinks, which gave 117.3 ps of
+  clock pin slew and 55.2 ps of skew on its final database (runs/r47_release_1_5.rst).
 * `make scan-exit`, in CI, leaves scan test from a post-scan state loaded into the reset and BIST
   registers of the RTL, in three cases, and checks that no macro is enabled up to R + 3, the offset
   words written before the scan test and the pooled region.
@@ -824,13 +829,90 @@ finding 24) and is laid out anew from that RTL.
 Status
 ------
 
-Release 1.5 is laid out but not signed off. The release run r42, `make signoff` at 8 threads in a
-clean clone of 54da0bd, stopped in the ECO stage on a spare register that the routing stage's
-repairs had resized over its neighbour. It was resumed in its clone at bfa5ede, which mends that,
-and it built the ECO-repaired database, the GDS (`final.def` 1d31e729..., `final.gds` 85162eeb...)
-and the hand-off views. Sign-off and most of the project's scripts had not run on it when these
-notes were written. On its final database the clock report misses skew (55.2 ps at SS) and clock
-pin slew (117.3 ps at SS, 113.1 ps at TT on `u_fill.beat_data[13]`), which signoff/pending lists,
-and meets insertion (432.3 ps) and the port registers (at most 14.2 ps from the mean). The pin slew
-exceeds sign-off's 60 ps at TT too. No clean run of one commit to its end has been made, so 1.5 has
-no release hashes yet (runs/r42_release_1_5.rst).
+Release 1.5 is signed off on the layout of r46: `make signoff` at 8 threads and bfc823b gave
+`SIGNOFF PASS sennar_drp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+and every project script passed on its database (runs/r47_release_1_5.rst). r46 built that
+commit's clock tree, routing, ECO, GDS and views on the stitched database of r42, a clean clone of
+54da0bd, whose inputs to the stages up to that one are the same files as bfc823b's, so each of
+those stages was kept by its digest. Its hashes:
+
+.. code-block:: text
+
+   32a1a68ba87a9cd6e9f884c151a9768cf9ef6bbcf80e5c501d3bd6df955165f1  final.def
+   b3d66482c7803cb72dfaf7d544017efbceb6e74279bfa1a8c8cf6aef0fe2a5c1  final.gds
+
+The release run r47, `make signoff` at 8 threads in a clean clone of bfc823b with an empty build
+folder and an empty HOME, wrote the same `final.def`, `final.gds` and `final.odb` as r46, byte for
+byte, 4 h 28 min after its start, beside r45, r46's stages and their sign-off; its own sign-off
+and scripts had not ended when these notes were written, and no second clean run was made.
+
+r42, the first release run of 1.5, missed the clock report's skew (55.2 ps) and clock pin slew
+(117.3 ps) on its final database; the clock tree stage of bfc823b mends both.
+signoff/pending is empty.
+
+Before and after
+----------------
+
+The 1.4 column comes from r39 (487facb), the 1.5 column from r46 (bfc823b), with the project's
+scripts unless a row names sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 1.4 (r39)
+     - 1.5 (r46)
+   * - offset words kept over a scan test, post-scan state of the issue's case
+     - every word
+     - word 150 all ones (`make scan-exit` on 1fa4400)
+     - every word (`make scan-exit`, three cases)
+   * - sign-off
+     - SIGNOFF PASS
+     - 29 passed (`--release`, at 8b85572)
+     - 29 passed (`make signoff` at bfc823b)
+   * - setup at SS, hold at FF (sign-off)
+     - at least 0
+     - +18.8, +8.0 ps
+     - +20.4, +6.8 ps
+   * - clock insertion and skew at SS
+     - 450 ps, 50 ps
+     - 423.0 to 485.1 ps, 62.0 ps
+     - 373.0 to 416.2 ps, 43.2 ps
+   * - port registers from the mean, SS / TT / FF
+     - 25 ps
+     - 24.5 / 24.5 / 27.8 ps
+     - 18.5 / 19.2 / 19.3 ps
+   * - clock pin slew, SS / TT / FF
+     - 60 / 57 / 57 ps
+     - 56.6 / 52.6 / 52.2 ps
+     - 32.7 / 28.1 / 26.8 ps
+   * - instances without fill, decap, taps and endcaps
+     - about 50,000
+     - 57,107
+     - 57,208
+   * - clock tree cells, hold buffers
+     -
+     - 1,913, 1,508
+     - 1,859, 1,216
+   * - SLVT share, gated flops
+     - 32%, 90%
+     - 12.4%, 92.5%
+     - 12.8%, 92.5%
+   * - standard-cell power at full load, idle, quarter (TT)
+     - 15%, 40%
+     - 26.13 mW, 8.4%, 33.2%
+     - 26.32 mW, 8.6%, 33.3%
+   * - power on the workload (sign-off)
+     -
+     - 116.3 mW
+     - 116.5 mW
+   * - static drop, VDD / VSS
+     - 2.4%
+     - 2.24% / 1.91%
+     - 2.23% / 1.91%
+   * - second clean run
+     - same `final.def` and `final.gds`
+     - r39, r40
+     - r47 reproduced r46; no second clean run
+

@@ -397,6 +397,45 @@ routed have no overflow or DRC figure.
      - router 0; clock skew 58.8 ps, insertion 404.2 ps at SS, port registers 34.9 ps from the mean
      -
      - r42_release_1_5
+   * - trial of the clock tree stage on r42's stitched database: far leaf buffers moved to the
+       centre of their sinks (r44, bcd8109)
+     - global route; stopped in detailed routing
+     - -17.7 (global route, flow SDC)
+     - -56.8
+     - +2.5 (global route, flow SDC)
+     - 0
+     - not routed; tree 391.6 to 446.2 ps on the global routes
+     -
+     - r47_release_1_5
+   * - release run of bcd8109, clean clone, 8 threads (r45)
+     - stopped in the ECO's second repair round on RSZ-0074
+     - +14.0 (ECO round 1, flow SDC)
+     - 0
+     - +8.0 (ECO round 1, flow SDC)
+     - 0
+     - router 0
+     -
+     - r47_release_1_5
+   * - far leaves cut by bank channel in the clock tree stage, on r42's stitched database, 8
+       threads (r46, bfc823b)
+     - GDS, hand-off views, sign-off and every project script
+     - +20.4 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - router 0; deck 0 judged markers; clock skew 43.2 ps, insertion 416.2 ps, pin slew 32.7 ps at SS
+     - 7,994.1 (sign-off)
+     - r47_release_1_5
+   * - release run of bfc823b, clean clone, 8 threads (r47)
+     - GDS and views, the same final.def, final.gds and final.odb as r46; sign-off not ended when
+       the records were written
+     - +20.4 (ECO round 2, flow SDC)
+     - 0
+     - +6.8 (ECO round 2, flow SDC)
+     - 0
+     - router 0
+     -
+     - r47_release_1_5
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -413,4 +452,6 @@ clock-tree trials), r27_eco_reroute (DRT-1231 in the repair rounds and a full de
 latest clock pins and the delay cells of the second balancing on release 1.2), r36_metal_eco (the
 metal-only stage of release 1.3, its trials and the 1.2 rebuild), r36_release_1_3 (the release
 1.3 runs), r39_release_1_4 (the release 1.4 runs, the clock tree's misses and the trial r41), r42_release_1_5 (the
-release 1.5 run, the spare register resized by the route's repairs, and the trial r43).
+release 1.5 run, the spare register resized by the route's repairs, and the trial r43), r47_release_1_5
+(the clock leaves of r42, the trials r44 and r46, the stopped run r45, r46's sign-off and the
+release run r47).

@@ -9,18 +9,18 @@ copies.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-**Status: release 1.5 is laid out but not signed off.** Its RTL and flow are at bfa5ede. The
-release run r42 (`make signoff` at 8 threads, a clean clone of 54da0bd resumed at bfa5ede after its
-first attempt stopped in the ECO stage) has built the routed and ECO-repaired database, the GDS and
-the hand-off views, but its sign-off and the project's scripts on that database had not finished
-when these records were written (runs/r42_release_1_5.rst). On its final database the project's
-clock report misses skew (55.2 ps at SS, 50 ps) and clock pin slew (117.3 ps at SS and 113.1 ps at
-TT on `u_fill.beat_data[13]`, against 60 and 57 ps, and above sign-off's 60 ps at TT), and meets
-insertion (432.3 ps) and the port registers (14.2 ps). The table below therefore still gives
-release 1.4's figures, from r39's database and its sign-off at 8b85572 unless a row names another
-run, and the picture is r39's layout. signoff/pending holds r42's two clock misses. Releases 1.2 (b8a411c), 1.1 (eb4bb81) and 1.0
-(b984136) were signed off. Release 1.3, the status-clear packet as a metal-only change of 1.2, was
-built and checked but never signed off, and 1.4 and 1.5 do not contain it.
+**Status: release 1.5 is signed off (SIGNOFF PASS, 29 passed) on the layout of r46, and the
+clean release run r47 rebuilt the same layout.** Its RTL and flow are at bfc823b. r46 built that
+commit's clock tree, routing, ECO, GDS and hand-off views on the stitched database of r42 (a clean
+clone of 54da0bd, whose inputs to those stages are the same files), and `make signoff` there
+passed sign-off and the project's scripts (runs/r47_release_1_5.rst). r47, `make signoff` at 8
+threads in a clean clone of bfc823b with an empty build folder and an empty HOME, wrote
+`final.def`, `final.gds` and `final.odb` with the same SHA-256 as r46 (`final.def` 32a1a68b...,
+`final.gds` b3d66482..., doc/release.rst); its own sign-off and scripts had not ended when these
+records were written. The table below gives r46's figures (sign-off and the project's scripts at
+bfc823b), and the picture is r46's layout. signoff/pending is empty. Releases 1.2 (b8a411c), 1.1
+(eb4bb81) and 1.0 (b984136) were signed off. Release 1.3, the status-clear packet as a metal-only
+change of 1.2, was built and checked but never signed off, and 1.4 and 1.5 do not contain it.
 
 Release 1.5 (doc/release.rst) mends a fault at the exit from scan test. The test mode register
 that keeps the SRAMs disabled in test mode now takes `test_mode` only from the fourth edge in a
@@ -33,16 +33,16 @@ stay in the repository outside the build and CI, and they run at commit d791698.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 256-channel one-tile region | at most 6,272 cycles at 8 lanes | 6,272 cycles, 8 lanes | signoff `bench` |
-| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +18.8 ps at SS, hold +8.0 ps at FF (worst of SS, TT, FF), every mode | signoff `slack` |
-| clock tree | project targets: skew 50 ps, insertion 450 ps at SS, port registers within 25 ps of the mean, pin slew 60 ps at SS and 57 ps at TT and FF; sign-off: clock pin slew 60 ps at TT, port registers within 46.9 ps | MISS: at SS 423.0 to 485.1 ps, skew 62.0 ps (55.6 ps at TT, 57.3 ps at FF); port registers within 24.5 / 24.5 / 27.8 ps of the mean at SS / TT / FF (MISS at FF); clock pin slew 56.6 / 52.6 / 52.2 ps. Sign-off: clock pin slew 52.6 ps at TT, port registers within 27.8 ps, pass | signoff `clocks`, `scripts/clock_report.tcl` |
-| cells as placed | about 50,000 (ceiling 100,000) | 57,107 instances without fill, decap, taps and endcaps (13 of them SRAMs): 48,181 from synthesis, 214 ties, 375 port buffers, 4,188 repair buffers and clones, 728 spare cells, 1,913 clock tree, 1,508 hold buffers | `scripts/count_instances.tcl` |
+| clock | 938 ps at SS, 0.63 V, 100 C, 5% OCV; hold also at FF | setup +20.4 ps at SS, hold +6.8 ps at FF (worst of SS, TT, FF), every mode | signoff `slack` |
+| clock tree | project targets: skew 50 ps, insertion 450 ps at SS, port registers within 25 ps of the mean, pin slew 60 ps at SS and 57 ps at TT and FF; sign-off: clock pin slew 60 ps at TT, port registers within 46.9 ps | at SS 373.0 to 416.2 ps, skew 43.2 ps (39.2 ps at TT, 42.3 ps at FF); port registers within 18.5 / 19.2 / 19.3 ps of the mean at SS / TT / FF; clock pin slew 32.7 / 28.1 / 26.8 ps. Sign-off: clock pin slew 28.1 ps at TT, port registers within 19.3 ps, pass | signoff `clocks`, `scripts/clock_report.tcl` |
+| cells as placed | about 50,000 (ceiling 100,000) | 57,208 instances without fill, decap, taps and endcaps (13 of them SRAMs): 48,157 from synthesis, 214 ties, 375 port buffers, 4,659 repair buffers and clones, 728 spare cells, 1,859 clock tree, 1,216 hold buffers | `scripts/count_instances.tcl` |
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 324.0 x 81.0 um (4.00), 26,244 um2, 53.05% | signoff `goals`, `scripts/check_floorplan.tcl` |
 | edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, `scripts/check_abstract.py`, signoff `routing` |
-| static IR drop | 3% at 1.25 times full load (2.4% per rail at full load) | 2.24% (VDD), 1.91% (VSS) | signoff `ir` |
-| DRC | no class of error beyond a stock block's | 0 judged markers in the default draw and seeds 2 and 3, 129 of 297 windows together | signoff `drc`, `scripts/drc_windows.py` |
-| SLVT share | at most 32% of instances | 12.4% | `scripts/check_cells.tcl` |
-| flops behind clock gates | at least 90% | 92.5% (6,641 of 7,178) | `scripts/check_cells.tcl` |
-| idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 33.2% of 26.13 mW (standard cells at TT) | `scripts/power/run.sh` |
+| static IR drop | 3% at 1.25 times full load (2.4% per rail at full load) | 2.23% (VDD), 1.91% (VSS) | signoff `ir` |
+| DRC | no class of error beyond a stock block's | 0 judged markers in the default draw (60 of 297 windows) | signoff `drc` |
+| SLVT share | at most 32% of instances | 12.8% (7,320 of 57,195) | `scripts/check_cells.tcl` |
+| flops behind clock gates | at least 90% | 92.5% (6,641 of 7,181) | `scripts/check_cells.tcl` |
+| idle and quarter-load power | at most 15% and 40% of full load | 8.6% and 33.3% of 26.32 mW (standard cells at TT) | `scripts/power/run.sh` |
 | memory BIST | passes on every macro in final-netlist simulation | passes | signoff `gatesim` |
 | scan chains | 16, about equal, shifted in simulation | 16 chains of 448 to 449 flops; shift simulation passes on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift/run.sh` |
 | four-state reset | no control output unknown after reset | passes on the final netlist | `scripts/reset_x/run.sh` |
@@ -64,26 +64,26 @@ register kept out of scan with its check in the scan swap and the floorplan chec
 layout r39 with its second run r40. For release 1.5 these have landed: the reset edge count
 outside the scan chains, the per-pattern counts of the non-scan list with their checks, the scan
 exit simulation in CI (cases 1 and 3 fail on the 1.4 RTL, all pass on 1.5), the routing stage's
-restore of resized spare registers, and the layout r42 to GDS. `make port-paths` reports the worst setup and hold path of
+restore of resized spare registers, the clock tree stage's leaf buffers placed among their sinks
+by bank channel (bfc823b), and the layout r46 with SIGNOFF PASS and every project script passing. `make port-paths` reports the worst setup and hold path of
 each interface at SS and FF, and `make ir-maps` and `make maps` draw the drop maps and the
 bank-row pictures in runs/.
 
 Open, and weaknesses:
 
-- Release 1.5 is not signed off. Its release run r42 stopped in the ECO stage on a spare register
-  resized by the routing stage's repairs (mended at bfa5ede) and was resumed in its clone, so it is
-  not a clean run of one commit. Sign-off, the four-state reset and scan shift simulations, the
-  power script and the floorplan check of the final database have not run on it. Its clock report
-  misses skew (55.2 ps at SS) and clock pin slew (117.3 ps at SS on `u_fill.beat_data[13]`, already
-  116.5 ps on the routed extraction), whose leaf was not traced. The trial r43 of balancing the
-  bare tree once at global route read more skew than the present three passes (58.8 against
-  41.7 ps on the same tree) and was not taken.
-- Release 1.4 (r39) missed the clock report's skew (62.0 ps), insertion (485.1 ps) and port
-  registers (27.8 ps at FF), because the second and third balancing passes read the tile buffer's
-  branch early on incremental global routes (runs/r39_release_1_4.rst). r42's routing stage read
-  no such shift (411.1 to 411.2 ps over its three passes).
-- Setup at SS is +18.8 ps and hold at FF +8.0 ps on r39. The worst setup path is launched from the
-  late tile buffer branch (skew -68.8 ps on the path).
+- The signed-off layout r46 took its stages up to the stitched database from r42, a clean clone of
+  54da0bd, whose inputs to those stages are the same files as bfc823b's. The clean run r47 of
+  bfc823b reproduced its databases, but r47's own sign-off had not ended when these records were
+  written, and no second clean run was made.
+- An earlier run of the clock tree change (r45, bcd8109) stopped in the ECO's second repair round
+  on RSZ-0074: the setup repair found the incremental global routes of one net reaching one of its
+  three pins. Its cause was not traced, and no stage handles it.
+- The latest clock sinks of r46 are the five fill registers of `clknet_4_8__leaf__48912_` (416.2 ps
+  at SS, skew 43.2 ps), whose buffer stands in their bank channel and is fed over about 80 um
+  from its branch buffer below the bank row.
+- Setup at SS is +20.4 ps and hold at FF +6.8 ps on r46. The worst setup path runs from
+  `u_tilebuf.lane_weight[30]` to a lane product register, the worst hold path from
+  `u_frontend.enqueue_desc[23]` into the queue SRAM.
 - An AXI error's latency to `stat_error` has no fixed bound in general traffic: a beat waits
   behind the bank arbiter as long as samples of its half issue. doc/interface.rst gives the
   exact latency for the first burst after idle and the rule that holds otherwise.
@@ -96,19 +96,19 @@ Open, and weaknesses:
 - During shift and capture, and up to the fourth edge of the reset that leaves scan test, every
   output follows scan data, `m_axi_aresetn` and the stream handshakes included (integration notes,
   Scan test).
-- The deck runs on 60 of the die's 297 windows a draw. On r39's database the default draw and seeds
-  2 and 3 had 0 judged markers each and covered 129 windows together (43.4%), so 168 windows were
-  not drawn.
+- The deck runs on 60 of the die's 297 windows a draw. On r46's database only the default draw ran
+  (0 judged markers), so 237 windows were not drawn; on r39's the default draw and seeds 2 and 3
+  covered 129 windows together.
 - The spare registers can't be dont_touch, since that stops the tree builder. The routing stage
   puts back any that its repairs resized (one in r42), and `make spare-check` fails on any other
   master.
 - DRT-1231 (a pin without access point) stopped an incremental detailed route of the ECO route's
   result on the SE pin of a register that nothing touched (r25, r29 round 1). Its cause is not
   known. The round is then run again with every signal net routed from its guide, which routed
-  clean each time (r27, r28, r29). r30 to r40 did not meet it.
+  clean each time (r27, r28, r29). r30 to r46 did not meet it.
 - A repair round that adds nothing still routes again (about 5 minutes).
 - The straddling-load power row (regions 30 to 36 of the regions case) is lighter than full load
-  (16.83 mW of standard cells in r39), because the bench runs only its own cases. The partial-sum
+  (16.93 mW of standard cells in r46), because the bench runs only its own cases. The partial-sum
   macros' Liberty power is per clock edge whatever the enables, so their 47.4 mW (all macros)
   changes little. No true upper figure was measured.
 - The hand-off models' late arcs carry a 2 ps guard band for a 4 fF difference between the writing
@@ -126,7 +126,7 @@ The grid-only drop at the floorplan is solved by the project's own script
 (`flow/scripts/grid_drop.py`) on the resistor network that OpenROAD writes, because OpenROAD's
 `analyze_power_grid` gave node voltages below ground on this grid. It counts only the
 specification's macro figures and no cells, so it shows that the grid is connected and fed, not the
-sign-off drop (0.20% on the current grid against sign-off's 2.24% in r39).
+sign-off drop (0.20% on the current grid against sign-off's 2.23% in r46).
 
 ## Tools
 
@@ -168,7 +168,8 @@ such run and, for its last 50 minutes, a trial of the routing stage (routing 49 
 with its route and repair rounds 63 min). It runs outside CI. `make port-paths` writes the table
 of port paths by interface. `.ci/run` took 31 min 10 s (8 threads, the default) on a clean clone
 of commit 6d2b770 with an empty home folder, beside the routing stages of r42 and of the trial r43.
-The later commits change the routing stage, which CI does not run, documents and run records.
+The later commits change the routing and clock tree stages, which CI does not run, documents and
+run records.
 
 ## Layout of the repository
 
