@@ -189,9 +189,13 @@ The project's scripts on the same database:
    * - `scripts/scan_shift/run.sh`
      - 7,177 flops on 16 chains, 14,391 output bits and 21,531 flop states checked, no error
 
-The clock report figures and the instance count above were read in sessions of their own on r46's
-final database and hand-off SPEF while `make signoff` ran the power script; `make signoff` runs the
-same scripts after it.
+   * - `scripts/power/run.sh`
+     - POWER PASS and STRADDLE PASS: idle 8.6% and quarter 33.3% of 26.32 mW of standard cells at
+       TT, straddling load 16.93 mW
+
+The clock report, the instance count and the spare check were first read in sessions of their own
+while the power script ran; `make signoff` then ran them itself with the same results, reported no
+error and ended with the two release hash lines above.
 
 r47: the release run of bfc823b
 --------------------------------
