@@ -280,10 +280,13 @@ gates, and its hold is repaired and signed off in the shift mode like any other.
        so the offsets written before the scan test are kept. `test_mode` is applied only by a
        reset with `scan_en` = 0.
 
-Every output comes straight from a register, so during shift and capture, and up to the fourth
-edge of the reset that leaves scan test, the outputs follow scan data. This includes
-`m_axi_aresetn` and the valid and ready outputs of the three streams. Keep the fabric port and the
-neighbouring blocks in their own test mode or reset until then.
+Every output comes straight from a register, so during shift and capture the outputs follow scan
+data, `m_axi_aresetn` and the valid and ready outputs of the three streams included. In the reset
+that leaves scan test, `rgn_ready`, `pool_valid`, `m_axi_arvalid` and `m_axi_rready` follow scan
+data for the first three cycles with `rst_n` low and `scan_en` = 0 and are low from the fourth, as
+in any reset. The other outputs, `m_axi_aresetn` included, follow scan data up to the fourth edge
+that samples `rst_n` low with `scan_en` = 0. Keep the fabric port and the neighbouring blocks in
+their own test mode or reset until then.
 
 Change `scan_en` at least one shift period before the next rising edge of `clk`. Every sign-off
 mode holds `scan_en` constant, and only the flow's repair constraints time its paths, at ten core

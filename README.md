@@ -93,9 +93,8 @@ Open, and weaknesses:
   simulation (`make scan-exit`) runs on the RTL, which has no chains, so it loads one post-scan
   state into the reset and BIST registers by hierarchical deposits, leaves scan test with
   `test_mode` falling in the first cycle of a 6-cycle reset, and covers only that state.
-- During shift and capture, and up to the fourth edge of the reset that leaves scan test, every
-  output follows scan data, `m_axi_aresetn` and the stream handshakes included (integration notes,
-  Scan test).
+- During scan test, and for the first cycles of the reset that leaves it, the outputs follow scan
+  data; the integration notes (Scan test) say which outputs and for how many cycles.
 - The deck runs on 60 of the die's 297 windows a draw. On r46's database only the default draw ran
   (0 judged markers), so 237 windows were not drawn; on r39's the default draw and seeds 2 and 3
   covered 129 windows together.
