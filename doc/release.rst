@@ -863,7 +863,7 @@ scripts unless a row names sign-off.
      - target
      - 1.4 (r39)
      - 1.5 (r46)
-   * - offset words kept over a scan test, post-scan state of the issue's case
+   * - offset words kept over a scan test, post-scan state of finding 24
      - every word
      - word 150 all ones (`make scan-exit` on 1fa4400)
      - every word (`make scan-exit`, three cases)

@@ -39,7 +39,7 @@ stay in the repository outside the build and CI, and they run at commit d791698.
 | outline | 4:1 at 53% utilization, fixed at RTL freeze | 324.0 x 81.0 um (4.00), 26,244 um2, 53.05% | signoff `goals`, `scripts/check_floorplan.tcl` |
 | edges and layers | AXI south, regions, clock and test west, pooled output east; M1 to M7 signal, M8 and M9 power | as specified | `scripts/check_floorplan.tcl`, `scripts/check_abstract.py`, signoff `routing` |
 | static IR drop | 3% at 1.25 times full load (2.4% per rail at full load) | 2.23% (VDD), 1.91% (VSS) | signoff `ir` |
-| DRC | no class of error beyond a stock block's | 0 judged markers in the default draw (60 of 297 windows) | signoff `drc` |
+| DRC | no class of error beyond a stock block's | 0 judged markers in the default draw (60 of 297 windows), and 0 on seeds 2 and 3 (129 windows in the three draws) | signoff `drc` |
 | SLVT share | at most 32% of instances | 12.8% (7,320 of 57,195) | `scripts/check_cells.tcl` |
 | flops behind clock gates | at least 90% | 92.5% (6,641 of 7,181) | `scripts/check_cells.tcl` |
 | idle and quarter-load power | at most 15% and 40% of full load | 8.6% and 33.3% of 26.32 mW (standard cells at TT) | `scripts/power/run.sh` |
@@ -76,8 +76,11 @@ Open, and weaknesses:
   bfc823b reproduced its databases, but r47's own sign-off had not ended when these records were
   written, and no second clean run was made.
 - An earlier run of the clock tree change (r45, bcd8109) stopped in the ECO's second repair round
-  on RSZ-0074: the setup repair found the incremental global routes of one net reaching one of its
-  three pins. Its cause was not traced, and no stage handles it.
+  on RSZ-0074. Each round starts its incremental global route without reading the database guides,
+  so the resizer found no route when it built a net's tree from the global routes. In a probe of
+  that round, reading the guides first (`grt::have_routes`) let the setup repair end without the
+  error (runs/r48_release_1_5.rst). The flow does not do so yet, since it would change the rounds'
+  routes and so the release database.
 - The latest clock sinks of r46 are the five fill registers of `clknet_4_8__leaf__48912_` (416.2 ps
   at SS, skew 43.2 ps), whose buffer stands in their bank channel and is fed over about 80 um
   from its branch buffer below the bank row.
@@ -95,9 +98,8 @@ Open, and weaknesses:
   `test_mode` falling in the first cycle of a 6-cycle reset, and covers only that state.
 - During scan test, and for the first cycles of the reset that leaves it, the outputs follow scan
   data; the integration notes (Scan test) say which outputs and for how many cycles.
-- The deck runs on 60 of the die's 297 windows a draw. On r46's database only the default draw ran
-  (0 judged markers), so 237 windows were not drawn; on r39's the default draw and seeds 2 and 3
-  covered 129 windows together.
+- The deck runs on 60 of the die's 297 windows a draw. On r46's database the default draw and
+  seeds 2 and 3 covered 129 windows together with 0 judged markers, so 168 windows were not drawn.
 - The spare registers can't be dont_touch, since that stops the tree builder. The routing stage
   puts back any that its repairs resized (one in r42), and `make spare-check` fails on any other
   master.
