@@ -841,10 +841,13 @@ those stages was kept by its digest. Its hashes:
    32a1a68ba87a9cd6e9f884c151a9768cf9ef6bbcf80e5c501d3bd6df955165f1  final.def
    b3d66482c7803cb72dfaf7d544017efbceb6e74279bfa1a8c8cf6aef0fe2a5c1  final.gds
 
-The release run r47, `make signoff` at 8 threads in a clean clone of bfc823b with an empty build
-folder and an empty HOME, wrote the same `final.def`, `final.gds` and `final.odb` as r46, byte for
-byte, 4 h 28 min after its start, beside r45, r46's stages and their sign-off; its own sign-off
-and scripts had not ended when these notes were written, and no second clean run was made.
+Two release runs, each `make signoff` at 8 threads in a clean clone with an empty build folder
+and an empty HOME, rebuilt the release. r47, of bfc823b, wrote the same `final.def`, `final.gds`
+and `final.odb` as r46 byte for byte, and its own sign-off had not ended when it was stopped.
+r48, of 61bf028, which changes only documents after bfc823b, ran to the end in 4 h 7 min. It
+wrote the same `final.def`, `final.gds` and `final.odb`, gave `SIGNOFF PASS sennar_drp: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` and passed every project script
+with r46's figures (runs/r48_release_1_5.rst).
 
 r42, the first release run of 1.5, missed the clock report's skew (55.2 ps) and clock pin slew
 (117.3 ps) on its final database; the clock tree stage of bfc823b mends both.
@@ -911,8 +914,8 @@ scripts unless a row names sign-off.
      - 2.4%
      - 2.24% / 1.91%
      - 2.23% / 1.91%
-   * - second clean run
+   * - clean release runs
      - same `final.def` and `final.gds`
      - r39, r40
-     - r47 reproduced r46; no second clean run
+     - r47 and r48, the same as r46; sign-off in r48
 

@@ -6,6 +6,59 @@ the clean run r47 reproduced r46's databases without reaching its own sign-off
 (runs/r47_release_1_5.rst). The runs here repeat the clean run to the end, draw more DRC windows
 on the release database and trace the error that stopped r45.
 
+r48: the release run of 61bf028
+--------------------------------
+
+`make signoff` (8 threads, `SIGNOFF_THREADS=14`) of a clean clone of 61bf028 with an empty build
+folder and an empty HOME started at 13:03:53 UTC and exited 0 after 14,802 s (4 h 6 min 42 s).
+61bf028 changes only documents after bfc823b. In its first hour the two DRC draws and three
+one-thread probes below and a CI run of 13eb09d ran beside it, and then it ran alone. Its
+stitched, clock tree, routed and ECO-change databases have the SHA-256 of r47's (`5_stitch.odb`
+a933f608..., `6_cts.odb` 44d52f97..., `7_route.odb` 49dc442c..., `8_eco_pre.odb` e335476d...), and
+its `final.odb`, `final.v` and `1_synth.v` equal r46's byte for byte. It ended with the release hashes
+of r46 and r47:
+
+.. code-block:: text
+
+   routed: 0 DRC violations, 0 antenna nets, setup WNS -4.5 ps TNS -9.1 ps, hold WNS -10.7 ps TNS -52.0 ps
+   eco route: round 2 has 0 slew and capacitance violators, hold WNS 6.8 ps, setup WNS 20.4 ps at SS
+   SIGNOFF PASS sennar_drp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release hash: 32a1a68ba87a9cd6e9f884c151a9768cf9ef6bbcf80e5c501d3bd6df955165f1  final.def
+   release hash: b3d66482c7803cb72dfaf7d544017efbceb6e74279bfa1a8c8cf6aef0fe2a5c1  final.gds
+
+Stage times: synthesis 330 s, placement 987 s, clock tree 583 s, routing 4,322 s, ECO 216 s and
+its route and repair rounds 4,578 s, final database 127 s, stream 38 s. Sign-off printed the same
+figures line as r46's (`setup_slack_ns=0.020429 hold_slack_ns=0.00681 power_mw=116.54
+cell_area_um2=7994.1`), and the same mutant survivors 0, 101 and 104. The project's scripts in the
+same run gave r46's results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - `scripts/clock_report.tcl`
+     - pass at SS, TT and FF: insertion 373.0 to 416.2 ps at SS, skew 43.2 / 39.2 / 42.3 ps, port
+       registers within 18.5 / 19.2 / 19.3 ps of the mean, clock pin slew 32.7 / 28.1 / 26.8 ps
+   * - `scripts/count_instances.tcl`
+     - every instance classed, 57,208 without fill, decap, taps and endcaps: 1,859 clock tree
+       cells, 1,216 hold buffers, 4,650 repair buffers and 9 clones
+   * - `scripts/check_spares.tcl`
+     - 28 complete groups, every register within 25 um of one (worst 22.9 um)
+   * - `scripts/check_cells.tcl`
+     - SLVT 7,320 of 57,195 instances (12.8%), gated flops 6,641 of 7,181 (92.5%)
+   * - `scripts/check_floorplan.tcl`
+     - every check passes, 16 chains and 7,177 flops
+   * - `scripts/reset_x/run.sh`
+     - every control output known from cycle 4 after reset to cycle 300
+   * - `scripts/scan_shift/run.sh`
+     - 14,391 output bits and 21,531 flop states checked, no error
+   * - `scripts/power/run.sh`
+     - POWER PASS and STRADDLE PASS: idle 8.6% (2.261 mW) and quarter 33.3% (8.757 mW) of
+       26.321 mW of standard cells at TT, straddling load 16.93 mW
+   * - `make worst-paths`
+     - func setup +20.4 ps at SS and hold +6.8 ps at FF, the same in mbist; shift hold +6.8 ps
+
 DRC draws on the release database
 ---------------------------------
 

@@ -436,6 +436,16 @@ routed have no overflow or DRC figure.
      - router 0
      -
      - r47_release_1_5
+   * - release run of 61bf028 (the layout inputs of bfc823b), clean clone, 8 threads (r48)
+     - GDS, hand-off views, sign-off and every project script; the same final.def and final.gds as
+       r46 and r47
+     - +20.4 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - router 0; deck 0 judged markers; clock skew 43.2 ps, insertion 416.2 ps, pin slew 32.7 ps at SS
+     - 7,994.1 (sign-off)
+     - r48_release_1_5
 
 Other records: r02_reset_x (four-state reset simulation), r04_grid_ir (grid-only drop at the
 floorplan), r05_mutants (mutants and coverage),
@@ -454,4 +464,5 @@ metal-only stage of release 1.3, its trials and the 1.2 rebuild), r36_release_1_
 1.3 runs), r39_release_1_4 (the release 1.4 runs, the clock tree's misses and the trial r41), r42_release_1_5 (the
 release 1.5 run, the spare register resized by the route's repairs, and the trial r43), r47_release_1_5
 (the clock leaves of r42, the trials r44 and r46, the stopped run r45, r46's sign-off and the
-release run r47).
+release run r47), r48_release_1_5 (the release run r48, DRC seeds 2 and 3 on the release database
+and the cause of r45's RSZ-0074).

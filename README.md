@@ -9,18 +9,17 @@ copies.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-**Status: release 1.5 is signed off (SIGNOFF PASS, 29 passed) on the layout of r46, and the
-clean release run r47 rebuilt the same layout.** Its RTL and flow are at bfc823b. r46 built that
-commit's clock tree, routing, ECO, GDS and hand-off views on the stitched database of r42 (a clean
-clone of 54da0bd, whose inputs to those stages are the same files), and `make signoff` there
-passed sign-off and the project's scripts (runs/r47_release_1_5.rst). r47, `make signoff` at 8
-threads in a clean clone of bfc823b with an empty build folder and an empty HOME, wrote
-`final.def`, `final.gds` and `final.odb` with the same SHA-256 as r46 (`final.def` 32a1a68b...,
-`final.gds` b3d66482..., doc/release.rst); its own sign-off and scripts had not ended when these
-records were written. The table below gives r46's figures (sign-off and the project's scripts at
-bfc823b), and the picture is r46's layout. signoff/pending is empty. Releases 1.2 (b8a411c), 1.1
-(eb4bb81) and 1.0 (b984136) were signed off. Release 1.3, the status-clear packet as a metal-only
-change of 1.2, was built and checked but never signed off, and 1.4 and 1.5 do not contain it.
+**Status: release 1.5 is signed off (SIGNOFF PASS, 29 passed) in the clean release run r48.**
+r48 ran `make signoff` at 8 threads in a clean clone of 61bf028, whose layout inputs are those of
+bfc823b, with an empty build folder and an empty HOME. It built every stage, gave SIGNOFF PASS,
+passed every project script and wrote `final.def` 32a1a68b... and `final.gds` b3d66482...
+(runs/r48_release_1_5.rst, doc/release.rst). The layout r46, on which the release was first
+signed off, and the clean run r47 have the same hashes. The table below gives r48's figures
+(sign-off and the project's scripts at 61bf028), which equal r46's, and the picture is r46's
+layout, whose `final.odb` r48 rebuilt byte for byte. signoff/pending is empty. Releases 1.2
+(b8a411c), 1.1 (eb4bb81) and 1.0 (b984136) were signed off. Release 1.3, the status-clear packet
+as a metal-only change of 1.2, was built and checked but never signed off, and 1.4 and 1.5 do not
+contain it.
 
 Release 1.5 (doc/release.rst) mends a fault at the exit from scan test. The test mode register
 that keeps the SRAMs disabled in test mode now takes `test_mode` only from the fourth edge in a
@@ -65,16 +64,14 @@ layout r39 with its second run r40. For release 1.5 these have landed: the reset
 outside the scan chains, the per-pattern counts of the non-scan list with their checks, the scan
 exit simulation in CI (cases 1 and 3 fail on the 1.4 RTL, all pass on 1.5), the routing stage's
 restore of resized spare registers, the clock tree stage's leaf buffers placed among their sinks
-by bank channel (bfc823b), and the layout r46 with SIGNOFF PASS and every project script passing. `make port-paths` reports the worst setup and hold path of
+by bank channel (bfc823b), the layout r46 with SIGNOFF PASS and every project script passing,
+and the clean release runs r47 and r48 with the same hashes, r48 with SIGNOFF PASS and every
+project script passing. `make port-paths` reports the worst setup and hold path of
 each interface at SS and FF, and `make ir-maps` and `make maps` draw the drop maps and the
 bank-row pictures in runs/.
 
 Open, and weaknesses:
 
-- The signed-off layout r46 took its stages up to the stitched database from r42, a clean clone of
-  54da0bd, whose inputs to those stages are the same files as bfc823b's. The clean run r47 of
-  bfc823b reproduced its databases, but r47's own sign-off had not ended when these records were
-  written, and no second clean run was made.
 - An earlier run of the clock tree change (r45, bcd8109) stopped in the ECO's second repair round
   on RSZ-0074. Each round starts its incremental global route without reading the database guides,
   so the resizer found no route when it built a net's tree from the global routes. In a probe of
@@ -84,7 +81,7 @@ Open, and weaknesses:
 - The latest clock sinks of r46 are the five fill registers of `clknet_4_8__leaf__48912_` (416.2 ps
   at SS, skew 43.2 ps), whose buffer stands in their bank channel and is fed over about 80 um
   from its branch buffer below the bank row.
-- Setup at SS is +20.4 ps and hold at FF +6.8 ps on r46. The worst setup path runs from
+- Setup at SS is +20.4 ps and hold at FF +6.8 ps on r46 and r48. The worst setup path runs from
   `u_tilebuf.lane_weight[30]` to a lane product register, the worst hold path from
   `u_frontend.enqueue_desc[23]` into the queue SRAM.
 - An AXI error's latency to `stat_error` has no fixed bound in general traffic: a beat waits
@@ -106,7 +103,7 @@ Open, and weaknesses:
 - DRT-1231 (a pin without access point) stopped an incremental detailed route of the ECO route's
   result on the SE pin of a register that nothing touched (r25, r29 round 1). Its cause is not
   known. The round is then run again with every signal net routed from its guide, which routed
-  clean each time (r27, r28, r29). r30 to r46 did not meet it.
+  clean each time (r27, r28, r29). r30 to r48 did not meet it.
 - A repair round that adds nothing still routes again (about 5 minutes).
 - The straddling-load power row (regions 30 to 36 of the regions case) is lighter than full load
   (16.93 mW of standard cells in r46), because the bench runs only its own cases. The partial-sum
